@@ -86,6 +86,7 @@ module wabash_tmr_tb;
   int rotate_index;
   logic [12:0] data_conn;
   int data_every;
+  bit quiet_random;
   bit noise;
 
   // reset and handshake state
@@ -96,6 +97,7 @@ module wabash_tmr_tb;
   int unsigned clear_cycles;
   bit ready_up;
   bit prev_rst_n;
+  int unsigned low_cycles;
   logic [1:0] prev_valid;
   logic [1:0] prev_ready;
   logic [47:0] prev_data [2];
@@ -265,7 +267,8 @@ module wabash_tmr_tb;
       end
       // Segments with no flags only push the keepalive out
       GEN_QUIET: begin
-        w = event_word(SEGMENT, pool[rotate_index], 8'h00, 32'd0);
+        if (quiet_random) w = event_word(SEGMENT, pool[$urandom_range(0, pool.size() - 1)], 8'h00, 32'd0);
+        else w = event_word(SEGMENT, pool[rotate_index], 8'h00, 32'd0);
         rotate_index = (rotate_index + 1) % pool.size();
       end
       default: return 0;
@@ -296,8 +299,10 @@ module wabash_tmr_tb;
   // the inputs for the next cycle
 
   task automatic check_output(int stream, logic valid, logic ready, logic [47:0] data);
+    // The egress register clears at the first edge with rst_n low, so
+    // expN_valid may still be high in that first cycle, with no transfer
     if (!rst_n) begin
-      if (valid) fail($sformatf("exp%0d_valid high while rst_n is low", stream));
+      if (valid && low_cycles > 1) fail($sformatf("exp%0d_valid high in cycle %0d of reset", stream, low_cycles));
       return;
     end
     if (prev_rst_n && prev_valid[stream] && !prev_ready[stream]) begin
@@ -337,6 +342,8 @@ module wabash_tmr_tb;
 
     model.note_ts(cycle, ts_value);
     reset_now = !rst_n;
+    if (reset_now) low_cycles++;
+    else low_cycles = 0;
     if (reset_now) begin
       if (!seen_reset || prev_rst_n) begin
         resets_seen++;
@@ -743,38 +750,54 @@ module wabash_tmr_tb;
 
   // One due timer at a time in an otherwise idle design, at random phases
   // of the sweep, each held to a bound in cycles from ts_value reaching the
-  // deadline to the expiry word. With pairs set, two rows of one index in
-  // another bucket of the same slice are written in consecutive cycles
-  // shortly before the deadline, with a delayed ACK that is not yet due.
-  // Those writes must not hold up the lone timer's scan.
+  // deadline to the expiry word. With pairs set, the trials go round the
+  // slices, and two rows of one index in another bucket of the same slice
+  // are written in consecutive cycles shortly before the deadline, with a
+  // timer (delayed ACK, retransmission, persist or keepalive in turn) that
+  // comes due 20 ticks later, at 4095 modulo 4096. Those writes must not
+  // hold up the lone timer's scan.
   task automatic lone_timers(int trials, int unsigned bound, bit pairs);
     logic [12:0] conn;
     logic [12:0] pair [$];
     logic [12:0] list [$];
     logic [63:0] due;
     logic [31:0] start_ts;
+    logic [7:0] pair_flags;
+    regs_t saved;
+    int kind;
     int unsigned worst;
     worst = 0;
+    saved = model.regs;
     // Keep every keepalive, and so every summary left by a closed row, far
     // beyond the timestamps of the trials, so that no other scan runs
     set_reg(A_KEEPALIVE, 1000000);
     sync();
     for (int i = 0; i < trials; i++) begin
       conn = 13'($urandom);
+      if (pairs) conn[2:0] = 3'(i % 8);
+      kind = (i / 8) % 4;
       pair.delete();
       pair.push_back(conn_id(int'(conn[2:0]), 0, (int'(conn[12:5]) + 128) % 256));
       pair.push_back(conn_id(int'(conn[2:0]), 1, (int'(conn[12:5]) + 128) % 256));
-      // Put the deadline at 70 to 90 modulo 128 ticks, so that the pair's
-      // deadlines 20 ticks on keep bit 6 set
       if (pairs) begin
-        start_ts = ts_cur + 128 - (ts_cur % 128) + 61 + $urandom_range(0, 20);
+        start_ts = ts_cur + 4096 - (ts_cur % 4096) + 4066;
         set_ts(start_ts);
+        // Let the summaries that the last trial's closed rows left behind
+        // come due and be scanned once
+        tick(200);
       end
       set_reg(A_DACK, 10);
       send(i % 2, event_word(OPEN, conn, 8'd0, 32'd0));
       send(i % 2, event_word(SEGMENT, conn, 8'h04, 32'd0));
-      if (pairs) foreach (pair[k]) send(i % 2, event_word(OPEN, pair[k], 8'd0, 32'd0));
-      set_reg(A_DACK, 20);
+      if (pairs) begin
+        foreach (pair[k]) send(i % 2, event_word(OPEN, pair[k], 8'd0, 32'd0));
+        case (kind)
+          0: set_reg(A_DACK, 20);
+          1: set_reg(A_RTO_INIT, 20);
+          2: set_reg(A_PERSIST, 20);
+          default: set_reg(A_KEEPALIVE, 20);
+        endcase
+      end
       sync();
       due = model.next_due(int'(conn));
       set_ts(32'(due - 1));
@@ -783,7 +806,13 @@ module wabash_tmr_tb;
       model.watch_delay_max = 0;
       model.watch_words = 0;
       if (pairs) begin
-        foreach (pair[k]) send(0, event_word(SEGMENT, pair[k], 8'h04, 32'd0));
+        case (kind)
+          0: pair_flags = 8'h04;
+          1: pair_flags = 8'h08;
+          2: pair_flags = 8'h08;
+          default: pair_flags = 8'h00;
+        endcase
+        foreach (pair[k]) send(0, event_word((kind == 1) ? TRANSMIT : SEGMENT, pair[k], pair_flags, 32'd0));
         tick($urandom_range(0, 40));
       end
       set_ts(32'(due));
@@ -799,6 +828,7 @@ module wabash_tmr_tb;
       list.push_back(conn);
       if (pairs) begin
         // Let the pair expire before the next trial
+        set_reg(A_KEEPALIVE, 1000000);
         set_ts(ts_cur + 20);
         tick(bound + 60);
         foreach (pair[k]) list.push_back(pair[k]);
@@ -806,6 +836,8 @@ module wabash_tmr_tb;
       close_all(list);
       sync();
     end
+    use_registers(saved.rto_min, saved.rto_max, saved.rto_init, saved.backoff_max, saved.dack, saved.persist,
+                  saved.keepalive);
     if (pairs) begin
       $display("cycle %0d: %0d lone timers beside freshly written rows, at most %0d cycles from the deadline to the word (bound %0d)",
                cycle, trials, worst, bound);
@@ -834,7 +866,7 @@ module wabash_tmr_tb;
     // path.
     $display("cycle %0d: lone due timers at random phases of the sweep", cycle);
     lone_timers(32, 114, 0);
-    lone_timers(24, 114, 1);
+    lone_timers(32, 114, 1);
 
     // Case from the timer protocol model's counterexamples. One tick per
     // 150 cycles keeps every expiry inside the tick of its deadline, so the
@@ -1301,29 +1333,53 @@ module wabash_tmr_tb;
     gen_mode[1] = GEN_OFF;
     sync();
 
-    $display("cycle %0d: both streams aimed at one slice with one credit", cycle);
-    pool.delete();
-    pool.push_back(conn_id(3, 1, 40));
-    pool.push_back(conn_id(3, 2, 41));
-    open_pool(0);
-    count[0] = accepted[0];
-    count[1] = accepted[1];
-    gen_mode[0] = GEN_POOL;
-    gen_mode[1] = GEN_POOL;
-    tick(300);
-    // order-sensitive pairs on one connection, presented together
-    for (int i = 0; i < 20; i++) begin
-      evq[0].push_back(event_word((i % 2 == 1) ? OPEN : CLOSE, pool[0], 8'd0, 32'd0));
-      evq[1].push_back(event_word((i % 2 == 1) ? CLOSE : OPEN, pool[0], 8'd0, 32'd0));
-      tick(20);
+    $display("cycle %0d: both streams aimed at one slice with one credit, each slice in turn", cycle);
+    for (int slice = 0; slice < 8; slice++) begin
+      pool.delete();
+      pool.push_back(conn_id(slice, 1, 40));
+      pool.push_back(conn_id(slice, 2, 41));
+      open_pool(0);
+      count[0] = accepted[0];
+      count[1] = accepted[1];
+      gen_mode[0] = GEN_POOL;
+      gen_mode[1] = GEN_POOL;
+      tick(150);
+      // order-sensitive pairs on one connection, presented together
+      for (int i = 0; i < 10; i++) begin
+        evq[0].push_back(event_word((i % 2 == 1) ? OPEN : CLOSE, pool[0], 8'd0, 32'd0));
+        evq[1].push_back(event_word((i % 2 == 1) ? CLOSE : OPEN, pool[0], 8'd0, 32'd0));
+        tick(20);
+      end
+      gen_mode[0] = GEN_OFF;
+      gen_mode[1] = GEN_OFF;
+      sync();
+      count[0] = accepted[0] - count[0];
+      count[1] = accepted[1] - count[1];
+      $display("cycle %0d: slice %0d from both streams: %0d words on stream 0, %0d on stream 1", cycle, slice, count[0], count[1]);
+      if (count[1] == 0) fail($sformatf("stream 1 never got an entry of slice %0d", slice));
     end
-    gen_mode[0] = GEN_OFF;
-    gen_mode[1] = GEN_OFF;
-    sync();
-    count[0] = accepted[0] - count[0];
-    count[1] = accepted[1] - count[1];
-    $display("cycle %0d: one slice from both streams: %0d words on stream 0, %0d on stream 1", cycle, count[0], count[1]);
-    if (count[1] == 0) fail("stream 1 never got an entry of the shared slice");
+
+    // Stream 0 keeps one slice short of entries while stream 1 brings
+    // register writes, which need an entry in every slice. A write granted
+    // with the last entry gone would overflow that slice's FIFO.
+    $display("cycle %0d: register writes on stream 1 while stream 0 fills one slice, each slice in turn", cycle);
+    ts_period = 2;
+    model.lost_bound = 1500;
+    for (int slice = 0; slice < 8; slice++) begin
+      pool.delete();
+      pool.push_back(conn_id(slice, 0, 60));
+      pool.push_back(conn_id(slice, 3, 61));
+      open_pool(0);
+      gen_mode[0] = GEN_POOL;
+      tick(100);
+      for (int i = 0; i < 6; i++) begin
+        evq[1].push_back(reg_word(REG_WRITE, A_DACK, (i % 2 == 0) ? 7 : 13));
+        tick(30);
+      end
+      gen_mode[0] = GEN_OFF;
+      sync();
+    end
+    ts_period = 0;
 
     $display("cycle %0d: moving time to expire every timer", cycle);
     model.lost_bound = 160;
@@ -1331,6 +1387,98 @@ module wabash_tmr_tb;
     ts_period = 1;
     tick(1500);
     finish_run();
+  endtask
+
+  // Hold the timestamp one tick short of each deadline, then on it, and
+  // expect one expiry word of every connection at each, with now_s on the
+  // deadline
+  task automatic expire_each(logic [12:0] conns [$], logic [63:0] dues [$]);
+    int unsigned count_before [CONNS];
+    foreach (conns[i]) count_before[conns[i]] = model.expiry_count[conns[i]];
+    foreach (dues[d]) begin
+      set_ts(32'(dues[d] - 1));
+      tick(250);
+      foreach (conns[i]) if (model.expiry_count[conns[i]] - count_before[conns[i]] != d)
+        fail($sformatf("connection %0d: %0d expiries one tick before deadline %0d, expected %0d", conns[i],
+                       model.expiry_count[conns[i]] - count_before[conns[i]], dues[d], d));
+      set_ts(32'(dues[d]));
+      tick(250);
+      foreach (conns[i]) begin
+        if (model.expiry_count[conns[i]] - count_before[conns[i]] != d + 1)
+          fail($sformatf("connection %0d: no expiry at deadline %0d", conns[i], dues[d]));
+        if (last_now_s[conns[i]] != dues[d][21:0])
+          fail($sformatf("connection %0d: expiry with now_s %0d at deadline %0d", conns[i], last_now_s[conns[i]], dues[d]));
+      end
+    end
+  endtask
+
+  // Intervals at the clamps and with long runs of ones, on one connection
+  // of every slice. RTO_MAX of 2^20 - 2 against a value of 2^20 - 1 makes
+  // every bit of the clamp compares count, and the sums carry through
+  // every bit.
+  task automatic intervals_in_every_slice();
+    logic [12:0] conns [$];
+    logic [12:0] others [$];
+    logic [63:0] dues [$];
+    logic [63:0] now;
+
+    $display("cycle %0d: intervals of 2^20 - 2 and 2^20 - 1 in every slice", cycle);
+    use_registers(1, 32'hF_FFFE, 32'hF_FFFF, 12, 32'hF_FFFF, 32'hF_FFFF, 32'hF_FFFF);
+    for (int s = 0; s < 8; s++) conns.push_back(conn_id(s, s % 4, 210));
+    foreach (conns[i]) begin
+      send(0, event_word(OPEN, conns[i], 8'h00, 32'd0));
+      send(0, event_word(SEGMENT, conns[i], 8'h04, 32'd0));
+      send(0, event_word(TRANSMIT, conns[i], 8'h19, 32'd0));
+    end
+    sync();
+    now = 64'(ts_cur);
+    dues = '{now + 64'hF_FFFE, now + 64'hF_FFFF};
+    expire_each(conns, dues);
+    close_all(conns);
+
+    $display("cycle %0d: intervals of alternating bits and 2^19 - 1 in every slice", cycle);
+    use_registers(1, 32'hF_FFFE, 32'h7_FFFF, 12, 32'h5_5555, 32'h7_FFFF, 32'hA_AAAA);
+    conns.delete();
+    for (int s = 0; s < 8; s++) conns.push_back(conn_id(s, (s + 1) % 4, 211));
+    foreach (conns[i]) begin
+      send(1, event_word(OPEN, conns[i], 8'h00, 32'd0));
+      send(1, event_word(SEGMENT, conns[i], 8'h04, 32'd0));
+      send(1, event_word(TRANSMIT, conns[i], 8'h19, 32'd0));
+    end
+    sync();
+    now = 64'(ts_cur);
+    dues = '{now + 64'h5_5555, now + 64'h7_FFFF, now + 64'hA_AAAA};
+    expire_each(conns, dues);
+    close_all(conns);
+
+    // A base below RTO_MIN is raised to it, and with RTO_MIN above RTO_MAX
+    // RTO_MAX wins
+    $display("cycle %0d: RTO raised to RTO_MIN, and RTO_MIN above RTO_MAX, in every slice", cycle);
+    use_registers(32'h5555, 32'hF_FFFE, 3, 12, 32'hF_FFFF, 32'hF_FFFF, 32'hF_FFFF);
+    conns.delete();
+    for (int s = 0; s < 8; s++) conns.push_back(conn_id(s, (s + 2) % 4, 212));
+    foreach (conns[i]) begin
+      send(0, event_word(OPEN, conns[i], 8'h00, 32'd0));
+      send(0, event_word(TRANSMIT, conns[i], 8'h09, 32'd0));
+    end
+    sync();
+    set_reg(A_RTO_MIN, 32'hAAAA);
+    set_reg(A_RTO_MAX, 32'h5554);
+    sync();
+    for (int s = 0; s < 8; s++) others.push_back(conn_id(s, (s + 3) % 4, 213));
+    foreach (others[i]) begin
+      send(1, event_word(OPEN, others[i], 8'h00, 32'd0));
+      send(1, event_word(TRANSMIT, others[i], 8'h09, 32'd0));
+    end
+    sync();
+    now = 64'(ts_cur);
+    dues = '{now + 64'h5554};
+    expire_each(others, dues);
+    dues = '{now + 64'h5555};
+    expire_each(conns, dues);
+    close_all(conns);
+    close_all(others);
+    sync();
   endtask
 
   task automatic run_karn();
@@ -1346,6 +1494,8 @@ module wabash_tmr_tb;
     start();
     use_registers(1, 100000, 50, 12, 1000, 1000, 1000000);
     set_ts(100000);
+    intervals_in_every_slice();
+    use_registers(1, 100000, 50, 12, 1000, 1000, 1000000);
     lost_check_on = 1;
     model.apply_max = 24;
     a = conn_id(2, 1, 77);
@@ -1774,68 +1924,110 @@ module wabash_tmr_tb;
     sync();
   endtask
 
-  // Interleave due and later rows in every bank of one slice, so that
-  // rearm operations of the due rows issue while the scan still reads the
-  // later ones. With flood set, both streams also send plain segments to
-  // closed rows of the slice, so the rearm operations take their turn ahead
-  // of waiting events.
-  task automatic due_beside_later(bit flood);
+  // Interleave due and later rows in every bank of the given slices, so
+  // that rearm operations of the due rows issue while the scan still reads
+  // the later ones, which depend on the summaries from then on. The later
+  // rows of a slice hold two timers each, in one of four pairs (ACK and
+  // persist either way round, retransmission and persist either way
+  // round), and no two of their deadlines fall on one tick, so a row left
+  // out of a summary shows as an expiry one tick late. With flood set, both
+  // streams also send plain segments to closed rows of those slices, some
+  // to one row twice in a row, so that events issue from deeper in the
+  // window and rearm operations take their turn ahead of waiting events.
+  task automatic due_beside_later(int slices [$], bit flood);
     logic [12:0] rows [$];
     logic [12:0] soon [$];
-    logic [12:0] late [$];
+    logic [12:0] late [32][$];
     int unsigned count_before [CONNS];
-    int unsigned words;
-    logic [63:0] soon_due;
-    logic [63:0] late_due;
-    use_registers(5000, 20000, 5000, 6, 20, 5000, 100000);
-    for (int row = 0; row < 128; row++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        rows.push_back(conn_id(5, bank, row));
-        if (((row + bank) % 2) == 0) soon.push_back(conn_id(5, bank, row));
-        else late.push_back(conn_id(5, bank, row));
+    int unsigned expected;
+    logic [63:0] start;
+    int unsigned first;
+    int unsigned kind;
+    int index;
+    use_registers(5, 20000, 20000, 6, 20, 5000, 100000);
+    // Rows r and r + 16 are never in one bucket, so they share deadlines
+    foreach (slices[i]) begin
+      index = 0;
+      for (int row = 0; row < 16; row++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int upper = 0; upper < 2; upper++) begin
+            rows.push_back(conn_id(slices[i], bank, row + 16 * upper));
+            if (((row + bank) % 2) == 0) soon.push_back(conn_id(slices[i], bank, row + 16 * upper));
+            else late[index].push_back(conn_id(slices[i], bank, row + 16 * upper));
+          end
+          if (((row + bank) % 2) != 0) index++;
+        end
       end
     end
     pool = rows;
     foreach (rows[i]) count_before[rows[i]] = model.expiry_count[rows[i]];
     open_pool(0);
     foreach (soon[i]) send(i % 2, event_word(SEGMENT, soon[i], 8'h04, 32'd0));
-    wait_sent();
-    set_reg(A_DACK, 200);
-    foreach (late[i]) send(i % 2, event_word(SEGMENT, late[i], 8'h04, 32'd0));
     sync();
-    words = model.expiries;
-    soon_due = model.next_due(int'(soon[0]));
-    late_due = model.next_due(int'(late[0]));
+    // Later row k: first deadline 200 + 2k ticks out, second one tick after
+    for (int k = 0; k < 32; k++) begin
+      first = 200 + 2 * k;
+      kind = k % 4;
+      set_reg(A_DACK, (kind == 0) ? first : first + 1);
+      set_reg(A_PERSIST, (kind == 1 || kind == 3) ? first : first + 1);
+      set_reg(A_RTO_INIT, (kind == 2) ? first : first + 1);
+      foreach (late[k][i]) send(0, event_word((kind < 2) ? SEGMENT : TRANSMIT, late[k][i], (kind < 2) ? 8'h0C : 8'h18, 32'd0));
+    end
+    sync();
+    start = 64'(ts_cur);
     if (flood) begin
+      // Half the words go to one row per slice, so it is mostly in flight
+      // and words behind it in the window issue first
       pool.delete();
-      for (int i = 0; i < 64; i++) pool.push_back(conn_id(5, i % 4, 128 + i));
-      rotate_index = 0;
+      foreach (slices[i]) begin
+        for (int k = 0; k < 3; k++) pool.push_back(conn_id(slices[i], 0, 200));
+        pool.push_back(conn_id(slices[i], 1, 201));
+        pool.push_back(conn_id(slices[i], 2, 202));
+        pool.push_back(conn_id(slices[i], 3, 203));
+      end
+      quiet_random = 1;
       gen_mode[0] = GEN_QUIET;
       gen_mode[1] = GEN_QUIET;
       model.lost_bound = 1300;
     end
-    // Hold the timestamp at the first deadline while the due rows are
-    // scanned and rearmed, so the later rows rely on the summaries
-    set_ts(32'(soon_due));
-    tick(1500);
-    gen_mode[0] = GEN_OFF;
-    gen_mode[1] = GEN_OFF;
-    wait_sent();
-    for (int waited = 0; waited < 4000 && model.due_now() != 0; waited += 64) tick(64);
-    tick(200);
-    check_lost_now();
-    foreach (soon[i]) if (model.expiry_count[soon[i]] - count_before[soon[i]] != 1)
-      fail($sformatf("connection %0d: %0d delayed-ACK expiries, expected 1", soon[i], model.expiry_count[soon[i]] - count_before[soon[i]]));
-    set_ts(32'(late_due));
+    // Hold the timestamp at the due rows' deadline until they are done
+    set_ts(32'(start + 20));
     tick(2);
+    if (flood) begin
+      tick(1500);
+      gen_mode[0] = GEN_OFF;
+      gen_mode[1] = GEN_OFF;
+      quiet_random = 0;
+      wait_sent();
+    end
     for (int waited = 0; waited < 4000 && model.due_now() != 0; waited += 64) tick(64);
     tick(200);
     check_lost_now();
     model.lost_bound = 160;
-    $display("cycle %0d: %0d expiries for %0d due and %0d later rows of slice 5", cycle, model.expiries - words,
-             soon.size(), late.size());
-    foreach (rows[i]) if (model.expiry_count[rows[i]] - count_before[rows[i]] != 1)
-      fail($sformatf("connection %0d: %0d delayed-ACK expiries, expected 1", rows[i], model.expiry_count[rows[i]] - count_before[rows[i]]));
+    foreach (soon[i]) if (model.expiry_count[soon[i]] - count_before[soon[i]] != 1)
+      fail($sformatf("connection %0d: %0d delayed-ACK expiries, expected 1", soon[i], model.expiry_count[soon[i]] - count_before[soon[i]]));
+    // Then step through the later deadlines one tick at a time. Two buckets
+    // of a slice come due on each tick, so each tick is held for the lone
+    // timer's 114 cycles plus one more scan of up to 64 rows and a margin.
+    for (int t = 200; t < 264; t++) begin
+      set_ts(32'(start + t));
+      tick(200);
+      for (int k = 0; k < 32; k++) begin
+        first = 200 + 2 * k;
+        if (t < first) continue;
+        foreach (late[k][i]) begin
+          if (model.expiry_count[late[k][i]] - count_before[late[k][i]] != ((t > first) ? 2 : 1))
+            fail($sformatf("connection %0d: %0d expiries at %0d ticks, deadlines at %0d and %0d", late[k][i],
+                           model.expiry_count[late[k][i]] - count_before[late[k][i]], t, first, first + 1));
+          if (t <= first + 1 && last_now_s[late[k][i]] != 22'(start + t))
+            fail($sformatf("connection %0d: expiry with now_s %0d where the deadline is %0d", late[k][i],
+                           last_now_s[late[k][i]], 22'(start + t)));
+        end
+      end
+    end
+    expected = 0;
+    foreach (rows[i]) expected += model.expiry_count[rows[i]] - count_before[rows[i]];
+    $display("cycle %0d: %0d expiries of %0d rows in %0d slices", cycle, expected, rows.size(), slices.size());
     close_all(rows);
     sync();
   endtask
@@ -1849,6 +2041,7 @@ module wabash_tmr_tb;
   task automatic replay_drained_row();
     logic [12:0] conn;
     logic [12:0] list [$];
+    logic [63:0] dues [$];
     int unsigned count_before [CONNS];
     use_registers(5000, 20000, 5000, 6, 4, 5000, 60);
     for (int k = 6; k <= 10; k++) begin
@@ -1874,6 +2067,28 @@ module wabash_tmr_tb;
         fail($sformatf("connection %0d (spacing %0d): %0d expiries, expected its delayed ACK and a keepalive",
                        list[i], i + 6, model.expiry_count[list[i]] - count_before[list[i]]));
     end
+    close_all(list);
+    sync();
+
+    // The same in every slice with a TRANSMIT, which keeps the keepalive
+    // deadline that U1 forwarded, so that deadline must come out exact
+    list.delete();
+    set_reg(A_KEEPALIVE, 100);
+    sync();
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 6; k <= 10; k++) begin
+        conn = conn_id(s, k % 4, 40 + k);
+        list.push_back(conn);
+        tick(20);
+        send(0, event_word(OPEN, conn, 8'h00, 32'd0));
+        tick(k);
+        send(0, event_word(TRANSMIT, conn, 8'h09, 32'd0));
+        tick(30);
+      end
+    end
+    sync();
+    dues.push_back(model.next_due(int'(list[0])));
+    expire_each(list, dues);
     close_all(list);
     sync();
   endtask
@@ -2001,7 +2216,7 @@ module wabash_tmr_tb;
     int unsigned earlier;
     int trial;
     logic [63:0] due;
-    watchdog = 60000;
+    watchdog = 140000;
     start();
     use_registers(2, 200, 12, 6, 4, 6, 100000);
     set_ts(7000);
@@ -2119,10 +2334,12 @@ module wabash_tmr_tb;
 
     $display("cycle %0d: scans while the other banks' rows of the same index are written", cycle);
     scan_beside_writes(4);
-    $display("cycle %0d: due and later rows interleaved in every bank of slice 5", cycle);
-    due_beside_later(0);
-    $display("cycle %0d: the same while both streams send events to other rows of slice 5", cycle);
-    due_beside_later(1);
+    $display("cycle %0d: due and later rows interleaved in every bank of every slice", cycle);
+    due_beside_later('{0, 1, 2, 3, 4, 5, 6, 7}, 0);
+    $display("cycle %0d: the same in slices 0 to 3 while both streams send events to other rows", cycle);
+    due_beside_later('{0, 1, 2, 3}, 1);
+    $display("cycle %0d: the same in slices 4 to 7", cycle);
+    due_beside_later('{4, 5, 6, 7}, 1);
     use_registers(5000, 20000, 5000, 6, 40, 5000, 100000);
 
     $display("cycle %0d: replay of the lost update at spacings 6 to 10", cycle);
@@ -2229,6 +2446,7 @@ module wabash_tmr_tb;
     rotate_index = 0;
     data_conn = '0;
     data_every = 1;
+    quiet_random = 0;
     noise = 0;
     seen_reset = 0;
     checking = 0;
@@ -2237,6 +2455,7 @@ module wabash_tmr_tb;
     clear_cycles = 0;
     ready_up = 0;
     prev_rst_n = 0;
+    low_cycles = 0;
     prev_valid = '0;
     prev_ready = '0;
     prev_data[0] = '0;
