@@ -42,7 +42,8 @@ slice_openroad = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/im
 	-log $(SLICE_DIR)/logs/$(1).log $(SLICE_STAGES)/$(1).tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch \
-	slice-repair slice-gpl slice-early slice-check-bad slice-buckets slice-picture
+	slice-repair slice-gpl slice-early slice-check-bad slice-buckets slice-picture \
+	slice-cts slice-route slice-eco slice-final slice-final-views slice-routed-picture
 
 # Synthesis settings that live only on make's command line
 $(SLICE_DIR)/synth.vars: FORCE
@@ -91,6 +92,34 @@ $(eval $(call slice_stage,scan,4_scan,$(SLICE_DIR)/3_pdn.odb))
 $(eval $(call slice_stage,place,5_place,$(SLICE_DIR)/4_scan.odb))
 $(eval $(call slice_stage,stitch,6_stitch,$(SLICE_DIR)/5_place.odb))
 $(eval $(call slice_stage,repair,7_repair,$(SLICE_DIR)/6_stitch.odb))
+$(eval $(call slice_stage,cts,8_cts,$(SLICE_DIR)/7_repair.odb))
+$(eval $(call slice_stage,route,10_route,$(SLICE_DIR)/8_cts.odb))
+$(eval $(call slice_stage,eco,10_eco,$(SLICE_DIR)/10_route.odb))
+$(eval $(call slice_stage,final,11_final,$(SLICE_DIR)/10_eco.odb))
+
+# The routing stage writes the globally routed database on its way
+$(SLICE_DIR)/9_groute.odb: $(SLICE_DIR)/10_route.odb
+
+# GDS from the final DEF
+$(eval $(call content_stamp,slice-gds,$(SLICE_DIR)/11_final.def $(SLICE_STAGES)/gds.sh))
+$(HASHDIR)/slice-gds.sha: $(SLICE_DIR)/11_final.odb
+$(SLICE_DIR)/tmr_slice.gds: $(HASHDIR)/slice-gds.sha
+	$(SLICE_STAGES)/gds.sh $(SLICE_DIR)
+slice-final: $(SLICE_DIR)/tmr_slice.gds
+
+# Views of the routed slice for the top, each corner in a session of its own.
+# The SS session extracts the SPEF that the others read, so it runs first.
+SLICE_VIEWS := $(SLICE_DIR)/views
+$(eval $(call content_stamp,slice-final-views,$(SLICE_DIR)/11_final.odb $(SLICE_STAGES)/views.tcl))
+$(HASHDIR)/slice-final-views.sha: $(SLICE_DIR)/11_final.odb
+$(SLICE_VIEWS)/tmr_slice.lef: $(HASHDIR)/slice-final-views.sha
+	mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner SLICE_BUILD=$(SLICE_DIR) THREADS=$(THREADS) \
+		openroad -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(SLICE_DIR)/logs/views_$$corner.log $(SLICE_STAGES)/views.tcl || exit 1; \
+	done
+slice-final-views: $(SLICE_VIEWS)/tmr_slice.lef
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 slice-gpl: $(SLICE_DIR)/5_place.odb
@@ -135,3 +164,8 @@ slice-check-bad: $(SLICE_DIR)/5_place.odb
 slice-picture: $(SLICE_DIR)/7_repair.odb
 	mkdir -p doc/images
 	convert $(SLICE_DIR)/images/7_repair.png -colors 16 doc/images/tmr_slice_placed.png
+
+# Picture of the routed slice for the documents, in 16 colours to keep it small
+slice-routed-picture: $(SLICE_DIR)/11_final.odb
+	mkdir -p doc/images
+	convert $(SLICE_DIR)/images/11_final.png -colors 16 doc/images/tmr_slice_routed.png

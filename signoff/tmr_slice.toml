@@ -3,7 +3,8 @@ design = "designs/tmr_slice.json"
 
 [files]
 synth = "build/tmr_slice/1_synth.v"
-odb = "build/tmr_slice/7_repair.odb"
+odb = "build/tmr_slice/11_final.odb"
+gds = "build/tmr_slice/tmr_slice.gds"
 
 [[mode]]
 name = "func"
