@@ -310,27 +310,71 @@ So a flood of events can delay expiries but never hold them off.
 Sweep and summaries
 -------------------
 
-A bucket is 1024/``BUCKETS`` connections, the same rows in all four banks.
-At ``BUCKETS`` = 32 that is 32 connections, eight rows in each bank. Each
-bucket has a summary that holds the earliest armed deadline in the bucket,
-a valid bit and a pending bit. A summary is never later than the earliest
-armed deadline of its bucket. It may be earlier, for instance after a timer
-is disarmed, which costs one scan and nothing else.
+A bucket is a run of 256/``BUCKETS`` consecutive rows, the same rows in
+each of the four banks, so it holds 1024/``BUCKETS`` connections. The slice
+is built with ``BUCKETS`` = 16, which gives buckets of 16 rows and 64
+connections. The table maps a connection identifier c to its place.
+Divisions round down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Field
+     - Rule
+     - Bits of c
+   * - Slice
+     - c mod 8
+     - [2:0]
+   * - Bank
+     - (c / 8) mod 4
+     - [4:3]
+   * - Row
+     - c / 32
+     - [12:5]
+   * - Bucket
+     - row x ``BUCKETS`` / 256, equal to c x ``BUCKETS`` / 8192
+     - [12:13 - log2 ``BUCKETS``], [12:9] at 16
+
+At ``BUCKETS`` = 16, bucket k of a slice holds rows 16k to 16k + 15 of
+every bank, which are the slice's connections with identifiers from 512k
+to 512k + 511. Each bucket has a summary that holds the earliest armed
+deadline in the bucket, a valid bit and a pending bit. A summary is never
+later than the earliest armed deadline of its bucket. It may be earlier,
+for instance after a timer is disarmed, which costs one scan and nothing
+else.
 
 The sweep pointer visits one summary a cycle, so every summary is visited
-once per ``BUCKETS`` cycles (32 cycles, 38 ns, at ``BUCKETS`` = 32). A
-valid summary that is due at ``now_s`` marks its bucket pending and queues
-it. A pending bucket is not queued again until its scan has written its
-summary.
+once per ``BUCKETS`` cycles (16 cycles, 18.8 ns, at ``BUCKETS`` = 16). A
+summary is read in one cycle and compared with ``now_s`` in the next. A
+valid summary that is due at ``now_s`` sets its bucket's pending bit, and a
+pending bucket is not compared again until its scan has written its
+summary. When no scan is running, the sweep starts one on the next pending
+bucket after the one it scanned last.
 
-The scan reads the bucket's rows in read slots that events leave free,
-with all four banks in parallel. Its compare stage sits at the position of
-U1 and uses the same forwarding select as U1, so it sees a row that is
-still in a W register, a write buffer or a drained-row register. A row with
-a due timer is sent through the update pipeline as a rearm operation, which
+A scan reads one row a cycle while its banks are free, 1024/``BUCKETS``
+reads in all. Read i of bucket k goes to bank i mod 4, row k x
+256/``BUCKETS`` + i/4, so the scan reads a row in banks 0 to 3 before it
+moves to the next row, which is the order of the connection identifiers. A
+read takes its bank in a cycle that the issued operation leaves free and
+only when the bank's write buffer will be empty, so drains go ahead of scan
+reads. A read that has waited 64 cycles takes its bank ahead of events and
+rearm operations and needs only room in the write buffer. The scan pauses
+while the rearm queue (eight rows) could not take every row that the scan
+has in flight.
+
+Each read passes the bank access, a capture stage and the compare stage.
+The compare stage sits at the position of U1 and uses the same forwarding
+select as U1, so it sees a row that is still in a W register, a write
+buffer or a drained-row register. A row with a due timer enters the rearm
+queue and is sent through the update pipeline as a rearm operation, which
 reads the row again and so never undoes an event that changed the row in
 between. The rearm operation issues only when the expiry queue can take its
-word. The scan recomputes the summary from the rows that it read.
+word. The scan's new summary is the earliest armed deadline that it found
+not yet due, lowered by any row write to the bucket during the scan. It is
+written, and the pending bit cleared, once the last read has left the scan
+pipeline. A due timer is left out of it because its rearm operation writes
+the row again and lowers the summary then.
 
 Every row write lowers its bucket's summary, or the scan's running value
 while that bucket is being scanned, to the earliest armed deadline of the
@@ -347,9 +391,12 @@ three cycles, and ``now_s`` is four cycles behind the top's port.
 Expiry delay
 ~~~~~~~~~~~~
 
-The table gives the longest time from the cycle in which the top's
-``ts_value`` reaches a due tick to the expiry word at the port, for a
-slice that is not busy and a scheduler that holds ``expN_ready`` high.
+The table gives the longest time from the first cycle in which the top's
+``ts_value`` holds a due tick to the cycle in which the expiry word is
+taken at the port. It holds for a timer alone in an idle design and a
+scheduler that holds ``expN_ready`` high. Each step starts in the cycle in
+which the one before it ends. Steps 2 and 4 are the only waits, and each
+can be zero.
 
 .. list-table::
    :header-rows: 1
@@ -357,41 +404,63 @@ slice that is not busy and a scheduler that holds ``expN_ready`` high.
 
    * - Step
      - Rule
-     - Cycles at 32
-   * - Timestamp to ``now_s``
+     - Cycles at 16
+   * - 1. Timestamp to ``now_s``
      - 4
      - 4
-   * - Wait for the sweep pointer
-     - ``BUCKETS``
-     - 32
-   * - Summary compare, bucket queued
-     - 1
-     - 1
-   * - Scan reads, last row compared
-     - 256/``BUCKETS`` + 2
-     - 10
-   * - Rearm operation, issue to W
+   * - 2. Wait for the sweep pointer, summary compared
+     - ``BUCKETS`` - 1
+     - 15
+   * - 3. Pending bit set, scan started, first read granted
+     - 2
+     - 2
+   * - 4. Reads ahead of the timer's row, one a cycle
+     - 1024/``BUCKETS`` - 1
+     - 63
+   * - 5. Bank access, capture, compare, row in the rearm queue
+     - 4
+     - 4
+   * - 6. Rearm operation picked, then I to W
      - 9
      - 9
-   * - Expiry queue to the slice port
-     - 1
-     - 1
-   * - Stations, northbound (pair 0)
+   * - 7. Expiry queue and the slice's output register
+     - 2
+     - 2
+   * - 8. Stations, northbound (pair 0)
      - 4
      - 4
-   * - Merge buffer and egress register
+   * - 9. Merge buffer and egress register
      - 2
      - 2
    * - Total
-     - ``BUCKETS`` + 256/``BUCKETS`` + 23
-     - 63
+     - ``BUCKETS`` + 1024/``BUCKETS`` + 25
+     - 105
 
-That is 74 ns at ``BUCKETS`` = 32, and 55 and 91 cycles at 16 and 64.
-Under a flood of events to one bank each scan read may wait 64 cycles,
-which adds at most 64 x 256/``BUCKETS`` cycles (512 at 32). When many
-buckets fall due at once, their scans queue behind one another, and when
-the expiry path backs up, rearm operations wait for room in the expiry
-queue. In both cases the expiry is late but not lost.
+That is 105 cycles (123 ns) at ``BUCKETS`` = 16, and 89 and 105 cycles at
+32 and 64. A slice of pair k passes 4 - k stations, so pair 3 is three
+cycles faster. When the bucket is compared as soon as ``now_s`` reaches the
+tick and the timer is in the first row read, the delay is 27 cycles for
+pair 0.
+
+The ``idle`` bench run (``+test=idle``) times 32 lone timers at random
+phases of the sweep and 32 more beside freshly written rows, and prints the
+worst of each as ``FIGURE lone_timer_delay_cycles`` and
+``FIGURE lone_timer_pairs_delay_cycles`` against a bound of 114 cycles.
+Under Verilator 5.046 the default seed gave 99 and 95 cycles, and seeds 1
+to 40 (``+verilator+seed+N``) gave worst figures from 89 to 105. The 105
+cycles of seed 27 are the worst case of the table: a slice of pair 0, its
+bucket compared 15 cycles after ``now_s`` reached the tick, and the timer
+in the last row read.
+
+Under a flood of events to one bank, each scan read of that bank can wait
+64 cycles before it takes the bank ahead of events, and a cycle or two more
+for room in the write buffer. That adds a little over 64 x 256/``BUCKETS``
+cycles (1,024 at 16). The bank-flood case of the ``cases`` bench run
+measured 1,053 cycles from the deadline to the word
+(``FIGURE bank_flood_expiry_delay_cycles``). When many buckets fall due at
+once, their scans run one after another. When the expiry path backs up,
+rearm operations wait for room in the expiry queue, and scans pause while
+the rearm queue is full. In each case the expiry is late but not lost.
 
 Expiry path
 -----------

@@ -3,7 +3,8 @@ Protocol model runs
 
 This record covers the runs of the two Murphi models described in the
 protocol models document: the final configuration, the plan as first written,
-and the injected faults that show each check failing once. Rumur 2025.02.02
+the injected faults that show each check failing once, and the bench runs
+that replay each counterexample at the top's ports. Rumur 2025.02.02
 generated every verifier with four threads, and ``cc -O2 -mcx16 -pthread``
 compiled it. Times are wall-clock on the build machine.
 
@@ -96,18 +97,19 @@ and B's U1. Fix: the drained-row register of each bank holds the row written
 in the previous cycle, and U1 takes it after the write buffer and before the
 bank word. With it the run passes. By the same timing a spacing of eight
 loses the update when bank 0 is busy in the cycle after A's W and free in
-the next, because B then reads in the cycle before the drain. The bench case
-covers both spacings.
+the next, because B then reads in the cycle before the drain. The bench
+replay runs both spacings, but only with the bank free.
 
-Bench case (``+test=cases``, case ``drained_row``): open connection X with
-``OPEN`` (``TS`` = 0) at ``evt0``, and accept ``SEGMENT`` with ``DATA`` for
-X k cycles later on the same stream, with no other events for X's slice and
-bank from 8 cycles before the ``OPEN`` to 10 cycles after the ``SEGMENT``.
-Because the top's latency is fixed when nothing contends, the two operations
-issue k cycles apart. Run k = 6, 7, 8, 9 and 10, each on a fresh connection,
-with ``DACK`` written small beforehand (for example 4 ticks) and
-``ts_value`` stepping. Each X must report one delayed-ACK expiry and later
-keepalive expiries. A lost update leaves X closed, so no expiry is reported.
+Bench replay (``+test=cases``, part "replay of the lost update at spacings
+6 to 10"): with ``DACK`` = 4 and ``KEEPALIVE`` = 60, ``OPEN`` (``TS`` = 0)
+is accepted on ``evt0`` and a ``SEGMENT`` with ``DATA`` for the same
+connection k cycles later on the same stream, for k = 6 to 10, each on a
+fresh connection in a slice of its own. Nothing else contends, so the two
+operations issue k cycles apart in the slice. Each connection must report
+its delayed ACK and a keepalive, since a lost update leaves it closed and
+silent. The part then repeats the pairs in every slice with a
+``TRANSMIT``, whose keepalive deadline comes from the forwarded row and
+must expire exactly.
 
 Scan drops a newly armed deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,17 +146,16 @@ compare stage uses the forwarding select of U1. In cycle 16 it takes A's row
 from the drained-row register, finds it due and queues a rearm operation.
 With it the run passes.
 
-Bench case (``+test=cases``, case ``scan_forward``): write ``DACK`` = 0, so
-that a delayed-ACK deadline is due when it is written. Open connections X
-and Y in one slice and one bank, in different rows and not in the same
-bucket, well before the case. Accept ``SEGMENT`` with ``DATA`` for X at
-cycle t and any event for Y at cycle t + 8, so that Y's read falls in the
-cycle after X's W and keeps the bank busy. The case needs X's bucket to be
-visited in that cycle and the scan to read X's row before it drains, and
-that phase depends on the sweep pointer and the scan order of the RTL. Repeat
-the pair at 2 ``BUCKETS`` consecutive start cycles, each on fresh
-connections and at least 500 cycles apart. Every X must report exactly one
-delayed-ACK expiry. With the fault, one of the offsets never reports it.
+Bench replay (``+test=cases``, part "replay of the scan that dropped a
+newly armed deadline, 128 phases"): with ``DACK`` = 0, so that a
+delayed-ACK deadline is due when it is written, a ``SEGMENT`` with ``DATA``
+for X is followed eight cycles later by a ``SEGMENT`` for Y, in the same
+slice and bank but another bucket. Each round sends such a pair to every
+slice, and 16 rounds 504 cycles apart give 128 phases of the sweep. Every X
+must report exactly one delayed-ACK expiry. In the RTL a scan read that has
+not aged takes its bank only when the bank's write buffer is empty, so the
+scan cannot read X's row ahead of its drain as it does in this trace, and
+no scan read of this part took a forwarded row (see Bench replays).
 
 Scan starved by reads to one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,13 +181,12 @@ that has waited its age (64 cycles in the design, 2 in the model) takes its
 bank's next read slot ahead of events. The longest scan read wait is then
 10 cycles in the model.
 
-Bench case (``+test=cases``, case ``scan_aging``): open connection X and arm
-its delayed-ACK timer with a short ``DACK``. Starting before that deadline,
-offer events for distinct connections of X's slice and bank, but other rows,
-on both streams every cycle for 2,000 cycles (for example ``SEGMENT`` with no
-flags on connections opened beforehand). The slice accepts one every two
-cycles. X's delayed-ACK expiry must arrive while the flood lasts. Without
-aging it arrives only after the flood ends.
+Bench replay (``+test=cases``, part "replay of the scan starved by reads to
+one bank"): connection X (slice 4, bank 1, row 9) arms its delayed ACK with
+``DACK`` = 10, and both streams then send ``SEGMENT`` with no flags to 64
+other open rows of X's bank every cycle for 2,000 cycles. X's delayed-ACK
+expiry must arrive while the flood lasts. Without aging it would arrive
+only after the flood ends.
 
 Scan forwarding when drains go first
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,13 +224,14 @@ A's row must stay in the write buffer for 64 cycles while the bank is read
 in every one of them. That happens only if the flood's own rows do not fill
 the buffer, for example if events that change nothing write no row.
 
-Bench case (``+test=cases``, case ``scan_forward_aged``): as
-``scan_forward``, but from the cycle after X's ``SEGMENT`` offer events for
-closed connections in other rows of X's slice and bank on both streams every
-cycle, for 300 cycles. Repeat at 2 ``BUCKETS`` start offsets on fresh
-connections. Every X must report exactly one delayed-ACK expiry. If the RTL
-writes a row for every event, the buffer fills and drains X's row early, and
-the case does not reach the aged read.
+The RTL writes no row for an event on a closed connection, so such events
+can keep a bank busy while a row waits in its write buffer. No bench part
+replays this trace by itself. The last part of ``+test=cases`` ("one bank
+saturated while other rows of the slice are due") sends events to closed
+rows of one bank on both streams while two delayed ACKs of the slice are
+due, one of them in the flooded bank, and every one of them must expire
+while the flood lasts. In the run, one aged scan read of that bank found
+the due row in the write buffer, which is the state of this trace.
 
 Timer protocol cases from the design review
 -------------------------------------------
@@ -242,27 +243,36 @@ or drop the rule that a rearm operation reads its row again.
 ``RETX`` that leaves the flag clear, then a ``SEGMENT`` with ``ACK_NEW`` and
 a non-zero echo takes a sample from an ambiguous ACK (``Karn: no sample
 from an ambiguous ACK``). Fix: ``RETX`` sets the flag for every
-retransmission. Bench case (``+test=karn``): ``OPEN``
-without ``TS``, ``TRANSMIT`` ``DATA_SENT`` and ``NEW_TIMED`` at t0,
-``TRANSMIT`` ``RETX``, then ``SEGMENT`` ``ACK_NEW`` with echo t0. No sample
-may be taken, so the retransmission timer is rearmed with ``RTO_INIT`` and
-its expiry comes ``RTO_INIT`` ticks later, not ``RTO_MIN``.
+retransmission. Bench replay (``+test=karn``, part "fast retransmit on a
+fresh connection, then an ACK of the timed segment"): ``OPEN`` without
+``TS``, ``TRANSMIT`` with ``DATA_SENT`` and ``NEW_TIMED`` at t0,
+``TRANSMIT`` with ``RETX`` five ticks later, then ``SEGMENT`` with
+``ACK_NEW`` and echo t0 five ticks after that. No sample may be taken, so
+the retransmission timer is rearmed with ``RTO_INIT`` and must expire
+``RTO_INIT`` ticks later.
 
 ``fault-flag-cleared-by-sample``: ``OPEN`` (``TS`` = 0), ``TRANSMIT``
 ``RETX``, ``TRANSMIT`` ``NEW_TIMED``, then ``SEGMENT`` ``ACK_NEW`` with a
 non-zero echo takes no sample although the ACK is not ambiguous (``an
 unambiguous ACK gives a sample``). Fix: ``NEW_TIMED`` clears the flag. Bench
-case (``+test=karn``): the same sequence with echo equal to the send time of
-the ``NEW_TIMED`` transmit. The sample must be taken, the backoff cleared,
-and the next retransmission expiry must come after the RTO computed from
-the sample.
+replay (``+test=karn``, part "timeout, retransmission, new data timed, then
+its ACK"): ``OPEN`` without ``TS``, ``TRANSMIT`` with ``DATA_SENT``, the
+retransmission timeout, ``TRANSMIT`` with ``RETX``, ``TRANSMIT`` with
+``NEW_TIMED`` at t, then ``SEGMENT`` with ``ACK_NEW`` and echo t nine ticks
+later. The sample of 9 must be taken and the backoff cleared, and the next
+retransmission expiry must come 27 ticks later. The first part of the run
+("timeout, then an ACK of the retransmission" and "new data timed, and its
+ACK") covers the same rule with a sampled RTT of 7.
 
 ``fault-keepalive-disarms``: ``OPEN``, the keepalive deadline passes, and
 the rearm operation disarms the timer (``a keepalive expiry rearms its
 timer``). Fix: a keepalive expiry rearms its timer at ``now_s +
-KEEPALIVE``. Bench case (``+test=idle``): with ``KEEPALIVE`` written small,
-an open connection with no traffic reports a keepalive expiry every
-``KEEPALIVE`` ticks, each with ``M`` = keepalive.
+KEEPALIVE``. Bench replay (``+test=idle``, part "keepalive of an idle
+connection every KEEPALIVE ticks"): with ``KEEPALIVE`` = 3 and one tick
+every 150 cycles, an open connection with no traffic must report six
+keepalive expiries in a row, each with ``now_s`` three ticks after the one
+before. ``+test=cases`` ("keepalive expires again after its rearm") does
+the same with ``KEEPALIVE`` = 10 and asks for at least four.
 
 ``fault-stale-mask``: ``OPEN`` (``TS`` = 0), a ``SEGMENT`` with
 ``ZERO_WINDOW`` arms the persist timer, its deadline passes, the sweep
@@ -271,12 +281,13 @@ timer, and the rearm operation reports it from what the sweep saw (``an
 expiry reports only armed, due timers``). An earlier run of the same variant
 found the same sequence with the retransmission timer and ``ALL_ACKED``.
 Fix: the rearm operation finds the due timers again from its row. Bench
-case (``+test=cases``, case ``rearm_reread``): for each offset from 10
-cycles before to ``BUCKETS`` + 40 cycles after the deadline, arm the
-retransmission timer of a fresh connection and accept a ``SEGMENT`` with
-``ALL_ACKED`` at that offset from its deadline. The order of the ACK and the
-rearm operation is free, so zero or one retransmission expiry is right. A
-second retransmission expiry for the connection is an error.
+replay (``+test=cases``, part "replay of the rearm that must read its row
+again, 115 offsets"): the retransmission timers of 115 fresh connections
+share one deadline, and a ``SEGMENT`` with ``ALL_ACKED`` for each lands at
+an offset from 10 cycles before to 104 cycles after the cycle in which
+``ts_value`` reaches it (104 is the largest ``BUCKETS`` plus 40). The order
+of the ACK and the rearm operation is free, so zero or one retransmission
+expiry is right. A second one for a connection is an error.
 
 Injected faults
 ---------------
@@ -321,10 +332,72 @@ and without that invariant passed with 5,082,624 states in 96 s, so a
 spacing of five keeps every update when the W register feeds U1. The
 specification keeps six.
 
+Bench replays
+-------------
+
+The testbench was built with Verilator 5.046 from the design's file list,
+the project's SRAM and clock gate models and the bench files, and run with
+the default seed. Each run below ended in ``BENCH PASS``.
+
+=================  =======  ==================================================
+Run                Cycles   Counterexamples replayed
+=================  =======  ==================================================
+``+test=cases``    99,992   lost update, dropped deadline, starved scan, scan
+                            forwarding when drains go first, stale mask,
+                            keepalive rearm
+``+test=karn``     11,201   fast retransmit keeps the flag, flag cleared by a
+                            sample
+``+test=idle``     53,301   keepalive rearm
+=================  =======  ==================================================
+
+A passing replay shows that the RTL keeps the rule, but not that the replay
+reaches the state of its trace. To check that, a monitor compiled beside
+the bench for this purpose, and not kept, printed the forwarding source
+that U1 and the scan's compare stage used, every scan read that took its
+bank after the 64-cycle wait, and every rearm operation that found no due
+timer. In the ``+test=cases`` run it showed the following.
+
+================================  =============================================
+Replay                            What the monitor saw
+================================  =============================================
+Lost update at a spacing of       The operations issued 6, 7, 8, 9 and 10
+seven                             cycles apart. U1 took the row from the
+                                  drained-row register at spacings 7 and 8,
+                                  and 16 times in the round with
+                                  ``TRANSMIT``.
+Scan drops a newly armed          No scan read of this part took a forwarded
+deadline                          row. Forwarded scan reads happened elsewhere
+                                  in the run: 25 from a W register with a due
+                                  timer, in the two parts that keep sending
+                                  ``DATA`` segments to one connection.
+Scan starved by reads to one      16 scan reads of slice 4, bank 1 took the
+bank                              bank after the 64-cycle wait, and X expired
+                                  once during the flood.
+Scan forwarding when drains go    One aged scan read (slice 2, bank 0, row
+first                             100) took the row, with its timer due, from
+                                  the write buffer.
+Stale mask                        11 rearm operations found no due timer
+                                  because the ``ALL_ACKED`` segment reached
+                                  the row first. No connection expired twice.
+================================  =============================================
+
+The two replays in ``+test=karn`` check the reference model's row after
+their sequence (no sample and the retransmission timer at ``RTO_INIT``, or
+a sample of 9 and the backoff cleared), so a replay that did not reach the
+state of its trace would stop with a bench error. The keepalive replay
+checks the ``now_s`` of each expiry word at the port.
+
 Not checked
 -----------
 
-* The bench cases above are described here and are not yet written or run.
+* Every replay passed on the present RTL, and none was run on an RTL with
+  its fix taken out, so no replay has been seen to fail on the fault it
+  stands for. The monitor's figures above are the only evidence that each
+  replay reaches its state.
+* The replay of the dropped deadline does not reach a forwarded scan read,
+  and the trace of scan forwarding when drains go first and the spacing of
+  eight with a busy bank have no replay of their own. Each replay ran with
+  one seed.
 * The bounded waits hold in the model's scale (four FIFO entries, scan age
   2, three rows). They are not the design's figures.
 * Each pipeline configuration leaves out parts of the slice, as the protocol
