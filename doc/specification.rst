@@ -110,8 +110,8 @@ Slice
        register writes.
    * - ``tmr_sweep``
      - 1
-     - ``BUCKETS`` earliest-deadline summaries, the visiting pointer, the
-       queue of due buckets and the scan compare stage.
+     - ``BUCKETS`` earliest-deadline summaries with their pending bits,
+       the visiting pointer and the scan compare stage.
    * - ``tmr_expiry_queue``
      - 1
      - Holds expiry words and sends them north against expiry credits.
@@ -642,10 +642,10 @@ wide, slice s on bits [K(s+1)-1:Ks].
 The slice pins may not change after closure, so K is fixed at the first
 synthesis from the slice at ``BUCKETS`` = 64, the largest accepted size,
 with 10% margin. K is the flop count times 1.1 divided by 800, rounded up.
-T follows the same rule from the top's flop count. The values in force are
-K = 8 (enough for 5,818 slice flops) and T = 4 (2,909 top flops), giving
-68-bit scan ports, until the first synthesis fixes them. Until the flow
-stitches the chains, ``scan_out`` is tied low and ``scan_in`` is unused.
+T follows the same rule from the top's flop count. The first synthesis
+fixed K = 10 (6,966 slice flops at ``BUCKETS`` = 64) and T = 7 (4,676 top
+flops), giving 87-bit scan ports. The RTL ties ``scan_out`` low and leaves
+``scan_in`` unused, and the flow stitches the chains after placement.
 Shifting runs at 100 MHz, so an 800-flop chain loads in 8 us.
 
 Floorplan
@@ -802,8 +802,9 @@ compares the RTL with it. Each run is chosen with ``+test=NAME``.
    * - ``slice_oneconn``
      - Events for one connection. Prints the rate (one every six cycles).
    * - ``idle``
-     - All connections armed, no events, 10,000 cycles. Counts scans per
-       due bucket and gives the idle activity.
+     - Lone due timers at random phases of the sweep (their expiry delay),
+       keepalive rearming, then every connection armed with no events for
+       10,000 cycles, which gives the idle activity.
    * - ``reset``
      - Reset in mid-traffic with ``valid`` high in the cycle it falls, and
        an access in the first ready cycle.
@@ -820,8 +821,8 @@ compares the RTL with it. Each run is chosen with ``+test=NAME``.
    * - ``bursts``
      - Bursts after idle gaps, with the timestamp seen by every slice.
    * - ``cases``
-     - The directed cases in tests/cases, one for each model
-       counterexample among them.
+     - Directed cases written in the testbench, among them a replay of
+       each model counterexample.
    * - ``random``
      - A random mix of every event type and the timestamp.
 
