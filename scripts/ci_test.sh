@@ -36,10 +36,10 @@ verdict() {
 mkdir -p build/ci
 
 # function checks of both levels, run side by side
-verdict build/ci/slice_function.log run signoff/tmr_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tmr_slice > /dev/null 2>&1 &
+verdict build/ci/slice_function.log run signoff/tmr_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tmr_slice > /dev/null 2>&1 &
 slice_job=$!
-step "top function (lock, design, bench, mutants)" verdict build/ci/top_function.log run signoff/wabash_tmr.toml --only lock,design,bench,mutants -j 10 --out build/signoff/ci_wabash_tmr
-step "slice function (lock, design, bench, mutants)" wait $slice_job
+step "top function (lock, design, bench, coverage, mutants)" verdict build/ci/top_function.log run signoff/wabash_tmr.toml --only lock,design,bench,coverage,mutants -j 10 --out build/signoff/ci_wabash_tmr
+step "slice function (lock, design, bench, coverage, mutants)" wait $slice_job
 tail -n 30 build/ci/slice_function.log
 
 # slice flow through global placement, with its own checks
