@@ -918,3 +918,14 @@ A11. Expiry valid without the reset AND
    interface's definition, and since the design keeps no copy of it, a
    receiver that takes it anyway gets a correct expiry once. The AND stays
    on ``evtN_ready``, where a word taken in that cycle would be lost.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8d12ad7, the last commit that changes
+``rtl/``. Both levels are laid out from it. After the freeze, an RTL
+change needs a reason from a sign-off report, a review or a failing test,
+and its commit message must name that reason. The idle-power miss
+(section "Clock gating and idle power") is such a reason, and the changes
+that would answer it are listed in the README's open items. They were not
+made before this layout.
