@@ -43,7 +43,7 @@ slice_openroad = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/im
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch \
 	slice-repair slice-gpl slice-early slice-check-bad slice-buckets slice-picture \
-	slice-cts slice-route slice-eco slice-final slice-final-views slice-routed-picture
+	slice-cts slice-route slice-final slice-final-views slice-routed-picture
 
 # Synthesis settings that live only on make's command line
 $(SLICE_DIR)/synth.vars: FORCE
@@ -94,8 +94,7 @@ $(eval $(call slice_stage,stitch,6_stitch,$(SLICE_DIR)/5_place.odb))
 $(eval $(call slice_stage,repair,7_repair,$(SLICE_DIR)/6_stitch.odb))
 $(eval $(call slice_stage,cts,8_cts,$(SLICE_DIR)/7_repair.odb))
 $(eval $(call slice_stage,route,10_route,$(SLICE_DIR)/8_cts.odb))
-$(eval $(call slice_stage,eco,10_eco,$(SLICE_DIR)/10_route.odb))
-$(eval $(call slice_stage,final,11_final,$(SLICE_DIR)/10_eco.odb))
+$(eval $(call slice_stage,final,11_final,$(SLICE_DIR)/10_route.odb))
 
 # The routing stage writes the globally routed database on its way
 $(SLICE_DIR)/9_groute.odb: $(SLICE_DIR)/10_route.odb

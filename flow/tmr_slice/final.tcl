@@ -1,7 +1,7 @@
 # Slice fill and final database
 
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/10_eco.odb
+read_db $build_dir/10_route.odb
 
 # Rename each net that shares its name with an instance, such as the spare
 # gates' tie nets. A Verilog netlist cannot declare both.
