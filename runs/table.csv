@@ -11,3 +11,5 @@ top-04,09ecb09,wabash_tmr,repair,-481.2,-955.3,15.3,,,3851,"sign-off constraints
 top-05,fb49013,wabash_tmr,repair,-42.3,-80.8,15.3,,,3849,"expN_valid from its register alone (record top-03); only rst_n to slices 6 and 7 fail (-42.3, -38.4 at SS); FF setup +160.6; SLVT 28.7%"
 top-06,09ecb09,wabash_tmr,repair,2.4,0,15.4,,,,"slices reset from a copy of rst_n registered at the south edge; rst_n to slice 6 now +121.9 ps through that register; worst is rst_n to the egress registers; FF setup +168.4; SLVT 22.6%"
 slice-06,8d12ad7,tmr_slice,repair,111.5,0,11.2,,,4850,"issue path registered: window valid bits from a thermometer register, one-hot bank reads, sweep grants counted a cycle late; worst register path +156.4 ps (held to window_entry); SLVT 24.8%; run in a scratch folder with the same targets"
+slice-10,4e18f4e,tmr_slice,signoff,24.6,0,3.2,0,0,5452,"whole sign-off run, both modes: SIGNOFF PASS; IR drop 0.62%; 14.9 mW with the SRAMs' 1.8 mW each; 314,723 um of wire"
+slice-08,9b2b658,tmr_slice,route,24.6,0,3.2,0,0,,"global route without overflow at 26.5%; detailed route to zero violations in 8 iterations, 80 min on 8 threads; 151 hold buffers after global route"
