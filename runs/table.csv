@@ -13,3 +13,7 @@ top-06,09ecb09,wabash_tmr,repair,2.4,0,15.4,,,,"slices reset from a copy of rst_
 slice-06,8d12ad7,tmr_slice,repair,111.5,0,11.2,,,4850,"issue path registered: window valid bits from a thermometer register, one-hot bank reads, sweep grants counted a cycle late; worst register path +156.4 ps (held to window_entry); SLVT 24.8%; run in a scratch folder with the same targets"
 slice-10,4e18f4e,tmr_slice,signoff,24.6,0,3.2,0,0,5452,"whole sign-off run, both modes: SIGNOFF PASS; IR drop 0.62%; 14.9 mW with the SRAMs' 1.8 mW each; 314,723 um of wire"
 slice-08,9b2b658,tmr_slice,route,24.6,0,3.2,0,0,,"global route without overflow at 26.5%; detailed route to zero violations in 8 iterations, 80 min on 8 threads; 151 hold buffers after global route"
+top-07,a19d09b,wabash_tmr,repair,6.1,0,10.1,,,3860,"port buffers (296 in, 180 out), scan_out[86:80] tie-off BUFx2 removed, chains entered and left through buffers, top-module cells placed free; routed slice's abstract (die 261.1 x 727.7 um); ideal clocks"
+top-08,a19d09b,wabash_tmr,cts,5.1,0,9.8,,,4178,"trunk of 6 BUFx12 to the root, 9 gates and their enable cones at the root, slices on own pair branches balanced at SS (pins 511-533 ps against 525), top tree delayed by 7 buffers (mean 797 ps SS, 511 FF), 2 far sinks on own chains, 1810 hold buffers; estimated parasitics"
+top-09,9b2b658,wabash_tmr,final,-114.2,-336,-20.5,0,0,4518,"trial on the older slice views and trial-A tree; sign-off --only timing,layout: routing, grid, power pass; slack, electrical (gate SE slew 490 ps), clocks (ts_middle_change 92 ps skew), ir (1.70/1.79%) fail; DRT 1964 s"
+top-10,a19d09b,wabash_tmr,final,-11.0,-68.8,-13.0,0,0,4445,"built on the routed slice's views; global route 15.6% without overflow, detailed route 0 violations in 25 min 54 s; sign-off --only timing,layout: ir 1.20/1.15% pass, routing pass; slack (scan_in[75] setup, 33 port-input holds), clocks (out_exp_word[20] 69.6 ps early), electrical (one pin 321.6 ps) fail; post-route repair stopped on DRT-1231"

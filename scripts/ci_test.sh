@@ -49,7 +49,7 @@ step "slice checks refuse a bad layout" make slice-check-bad THREADS="$threads"
 # early sign-off of each level
 step "slice early sign-off" verdict build/ci/slice_early.log run signoff/tmr_slice.toml --early build/tmr_slice/5_place.odb --out build/signoff/tmr_slice.early
 step "top synthesis" make top-synth THREADS="$threads"
-step "top early sign-off" verdict build/ci/top_early.log run signoff/wabash_tmr.toml --early build/wabash_tmr/synth.v --out build/signoff/wabash_tmr.early
+step "top early sign-off" verdict build/ci/top_early.log run signoff/wabash_tmr.toml -D views=build/slice_views --early build/wabash_tmr/synth.v --out build/signoff/wabash_tmr.early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,7 +1,7 @@
 # Wabash-TMR top floorplan
 
 source flow/wabash_tmr/setup.tcl
-read_db $top_dir/synth.odb
+read_netlist
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -188,5 +188,4 @@ foreach term [$block getBTerms] {
   }
 }
 
-write_db $top_dir/floorplan.odb
-puts "top-floorplan: wrote $top_dir/floorplan.odb"
+write_stage floorplan

@@ -6,7 +6,7 @@ define_corners ss ff
 read_corner_libs ss SS
 read_corner_libs ff FF
 read_constraints
-source $platform/setRC.tcl
+prepare_timing
 set block [ord::get_db_block]
 set report_dir $top_dir/reports
 file mkdir $report_dir
@@ -55,5 +55,4 @@ foreach inst [$block getInsts] {
 }
 puts "top-repair: cells by threshold voltage $mix"
 
-write_db $top_dir/repair.odb
-puts "top-repair: wrote $top_dir/repair.odb"
+write_stage repair
