@@ -33,7 +33,7 @@ top_openroad = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	-log $(TOP_DIR)/logs/$(1).log $(TOP_STAGES)/$(1).tcl
 
 .PHONY: slice-views top-synth top-floorplan top-pdn top-place top-repair top-report top-picture \
-	top-cts top-route top-final top-gds top-routed-picture top-power-sources
+	top-cts top-route top-eco top-final top-gds top-routed-picture top-power-sources
 
 # Slice abstract and Liberty at SS, TT and FF, each corner in its own session
 $(eval $(call content_stamp,slice-views,$(SLICE_VIEW_ODB) $(TOP_STAGES)/slice_views.tcl))
@@ -85,7 +85,8 @@ $(eval $(call top_stage,place,$(TOP_DIR)/pdn.odb))
 $(eval $(call top_stage,repair,$(TOP_DIR)/place.odb))
 $(eval $(call top_stage,cts,$(TOP_DIR)/repair.odb))
 $(eval $(call top_stage,route,$(TOP_DIR)/cts.odb))
-$(eval $(call top_stage,final,$(TOP_DIR)/route.odb))
+$(eval $(call top_stage,eco,$(TOP_DIR)/route.odb))
+$(eval $(call top_stage,final,$(TOP_DIR)/eco.odb))
 
 # The routing stage writes the globally routed database on its way, and the
 # final stage the DEF that the GDS is streamed from

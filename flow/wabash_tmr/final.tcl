@@ -1,7 +1,7 @@
 # Wabash-TMR top fill and final database
 
 source flow/wabash_tmr/setup.tcl
-read_db $top_dir/route.odb
+read_db $top_dir/eco.odb
 set block [ord::get_db_block]
 
 # Rename each net that shares its name with an instance. A Verilog netlist
