@@ -72,11 +72,14 @@ Clocking
 --------
 
 The block has one clock, ``clk``. Its pin is on the south edge, and the
-block builds its own tree, with the trunk running up the spine to the
-middle of the die, where the tree is rooted. The spread of arrival over the
-port registers at the two edges is held within 59 ps (5% of the period).
-The insertion delay from ``clk`` to the port registers comes with the
-Liberty view of the block.
+block builds its own tree. A trunk of six BUFx12 buffers runs up the spine
+to the root, between pairs 1 and 2, where the top's nine clock gates sit.
+Each slice pair gets its own branch, delayed so that the slices' own
+insertion (about 290 ps at SS) lines up with the top's registers. The mean
+insertion delay to the top's registers is 754 ps at SS and 476 ps at FF
+(top run 12). The port registers must lie within 59 ps (5% of the period)
+of their mean arrival. In the current layout one station register is
+69.6 ps early, which is an open item.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +100,9 @@ Liberty view of the block.
      - Scan shift, every clock gate open
 
 The block gates its own clocks, so you need not stop ``clk`` while it is
-idle. With no events its standard-cell power is held to at most 15% of
-that at full load.
+idle. The specification holds standard-cell power with no events to at
+most 15% of that at full load. The current layout reads 34.7%, which is an
+open item (see the README).
 
 Reset
 -----
@@ -137,16 +141,16 @@ Scan
 Every flop is a mux-scan flop in chains of at most 800 flops. The scan
 ports are 8K + T bits wide in each direction, slice s on bits
 [K(s+1)-1:Ks] and the top's own chains above them. K and T are fixed by
-the first synthesis, and the values in force are K = 8 and T = 4, giving
-68 bits. Until the flow stitches the chains, ``scan_out`` is tied low and
-``scan_in`` is unused. The chain lengths are reported with the hand-off
-views.
+the first synthesis at K = 10 and T = 7, giving 87 bits. Each slice has
+ten chains of 577 to 581 flops, and the top seven chains of up to 670
+flops. Every chain inverts once per SDFH flop, so a chain of odd length
+shifts out its pattern inverted.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout and
-writes them under build/handoff, one folder per level.
+No hand-off package is built yet. The views that exist come from the flow
+and the sign-off runs in the build folder:
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +160,26 @@ writes them under build/handoff, one folder per level.
      - ``wabash_tmr``
      - ``tmr_slice``
    * - GDS
-     - Whole block, slices included
-     - One slice
+     - ``build/wabash_tmr/wabash_tmr.gds``, slices included
+     - ``build/tmr_slice/tmr_slice.gds``
    * - LEF
-     - Abstract for the chip floorplan
-     - Abstract used by the top
+     - not written
+     - ``build/tmr_slice/views/tmr_slice.lef``
    * - Liberty
-     - Timing model at SS and FF
-     - Timing model used by the top
+     - not written
+     - ``build/tmr_slice/views/tmr_slice_{SS,TT,FF}.lib``
    * - Netlist
-     - Verilog, flat across both levels
-     - Verilog
+     - ``build/signoff/wabash_tmr/layout/final.v``
+     - ``build/signoff/tmr_slice/layout/final.v``
    * - SPEF
-     - Extracted parasitics
-     - Extracted parasitics
+     - ``build/signoff/wabash_tmr/parasitics/{SS,TT,FF}.spef``
+     - ``build/signoff/tmr_slice/parasitics/{SS,TT,FF}.spef``
    * - SDC
-     - Port budgets, one file per mode
-     - Port budgets, one file per mode
+     - ``constraints/wabash_tmr.sdc`` and ``wabash_tmr_scan.sdc``
+     - ``constraints/tmr_slice.sdc`` and ``tmr_slice_scan.sdc``
 
-The SDC sources are kept by level and mode in constraints/. The late
-change that takes a zero echo as absent is delivered as an ECO on the
-frozen database. Its RTL patch is in eco/, ``make`` applies it to a copy,
-and the ECO database is built with the other views. It moves no instance
-and no pin, so the views above keep their outline and pin positions.
+The SDC files take the mode from the environment variable
+``SIGNOFF_MODE`` (``func`` or ``shift``). The late change that takes a
+zero echo as absent is to be delivered as an ECO on the frozen database,
+moving no instance and no pin, so the outline and pin positions above will
+not change.
