@@ -39,5 +39,11 @@ model:
 model-variants:
 	$(MAKE) -C model model-variants
 
+# Every level to GDS, both sign-off runs, flat timing and the own checks,
+# outside CI. It takes hours and writes build/signoff/summary.txt. The recipe
+# leaves make's own variable out, so make -n signoff starts nothing.
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
+
 clean:
 	rm -rf build/*

@@ -182,6 +182,27 @@ With the kit's own SEQ files, ``check_setup`` found 7,640 unconstrained
 endpoints in shift mode, and both slacks came out too good. With the edited
 copy it found none, and the figures agree with sign-off's within 0.6 ps.
 
+Results on the final layouts
+----------------------------
+
+The last run read the slice of slice run 10 and the top of top run 12,
+after the top's threshold-voltage ECO (``make flat-timing``, 4 threads,
+12 minutes for the four sessions)::
+
+   func SS: setup WNS -34.8 ps (top -8.8, slices -34.8) TNS -114.4 ps (7 failing), hold WNS 14.1 ps (top 23.5, slices 14.1), 0 nets without parasitics: FAIL
+   func FF: setup WNS 170.5 ps (top 170.5, slices 258.1), hold WNS -9.6 ps (top -9.6, slices 3.2) TNS -101.7 ps (33 failing), 0 nets without parasitics: FAIL
+   shift SS: setup WNS 6583.2 ps (top 6707.4, slices 6583.2), hold WNS 14.1 ps (top 23.5, slices 14.1): PASS
+   shift FF: hold WNS -9.6 ps (top -9.6, slices 3.2) TNS -101.7 ps (33 failing): FAIL
+
+The setup misses are the functional-mode paths from ``scan_in`` ports to
+the first flops of the chains in slices 6 and 7, which run the length of
+the spine. The hold misses are the top's 33 port-input paths into the
+ingress registers that sign-off also reports. Inside the slices, hold is
++3.2 ps at FF, as in the slice's own run. Before the ECO the same run read
+-57.8 ps of setup at SS and -13.0 ps of hold at FF. The misses stand in
+``signoff/pending`` under ``flat_timing``. The section below is the first
+run, on a trial top balanced against older slice views.
+
 Results on the routed layouts
 -----------------------------
 

@@ -10,6 +10,7 @@ set spec_orients {MY R0 MY R0}
 # Read the placed slice and the flow's settings
 set odb_file $::env(SLICE_ODB)
 if {![file exists $odb_file]} {
+  puts "FAIL: no slice database at '$odb_file'"
   error "no placed database at $odb_file"
 }
 source flow/tmr_slice/settings.tcl
@@ -275,6 +276,7 @@ if {!$stitched} {
 }
 
 if {$failures} {
+  puts "FAIL: slice floorplan and scan check, $failures faults"
   error "$failures floorplan and scan checks failed"
 }
-puts "Floorplan and scan checks passed"
+puts "PASS: slice floorplan and scan check"

@@ -71,7 +71,63 @@ foreach view $::env(POWER_VIEWS) {
 }
 create_clock -name clk -period [expr {$::env(POWER_PERIOD_NS) * 1000.0}] [get_ports clk]
 source $::env(POWER_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract routed wires, or estimate them from placement before routing
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(POWER_PLATFORM)/rcx_patterns.rules
+  puts "PARASITICS extracted"
+} else {
+  estimate_parasitics -placement
+  puts "PARASITICS estimated"
+}
+
+# Name the buffers between the clock port and the first gates or registers,
+# and count the gates and registers on that free-running part of the tree
+set nets [list [[$block findBTerm clk] getNet]]
+set free_sinks {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      puts "UNGATED [$inst getName]"
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } else {
+      set kind [expr {[regexp {^ICG} $master] ? "gates" : [[$inst getMaster] isBlock] ? "blocks" : "registers"}]
+      set path [split [string map {\\ {}} [$inst getName]] /]
+      set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "level_top"}]
+      dict incr free_sinks [list $kind $unit]
+    }
+  }
+}
+dict for {key count} $free_sinks {
+  puts "FREE_CLOCK [lindex $key 0] $count [lindex $key 1]"
+}
+
+# Name the macros, which the unit totals leave out
+set cells [get_cells *]
+foreach cell $cells {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    puts "MACRO [get_full_name $cell]"
+  }
+}
 
 # Count the registers that the clock port drives with no buffer between
 set port_net [[[ord::get_db_block] findBTerm clk] getNet]
@@ -97,6 +153,9 @@ foreach {label file scope} $::env(POWER_RUNS) {
   puts "RUN $label $scope"
   report_activity_annotation
   report_power -digits 6
+  puts "INSTANCES $label"
+  report_power -instances $cells -digits 6
+  puts "END_INSTANCES"
 }
 """
 
@@ -255,9 +314,21 @@ def level_power(directory, level, odb, views, runs, threads):
     with open(os.path.join(ROOT, log)) as handle:
         text = handle.read()
     sinks = re.search(r"CLOCK_SINKS_ON_PORT (\d+)", text)
+    parasitics = re.search(r"^PARASITICS (\w+)", text, re.M)
+    if not parasitics:
+        raise CheckError(f"no parasitics in {log}")
+    macros = set(re.findall(r"^MACRO (\S+)", text, re.M))
+    ungated = {name.replace("\\", "") for name in re.findall(r"^UNGATED (\S+)", text, re.M)}
+    free = re.findall(r"^FREE_CLOCK (\w+) (\d+) (\S+)", text, re.M)
+    if free:
+        say(f"{level}: on the free-running clock: " + ", ".join(
+            f"{unit} {count} {kind}" for kind, count, unit in sorted(free, key=lambda item: (item[2], item[0]))))
     results = []
     for block in text.split("\nRUN ")[1:]:
         label = block.split()[0]
+        units = unit_power(block, macros, ungated)
+        if not units:
+            raise CheckError(f"no instance power for {label} in {log}")
         annotated = re.search(r"^saif\s+(\d+)", block, re.M)
         missing = re.search(r"^unannotated\s+(\d+)", block, re.M)
         groups = [re.search(rf"^{group}\s+\S+\s+\S+\s+\S+\s+(\S+)", block, re.M)
@@ -266,18 +337,57 @@ def level_power(directory, level, odb, views, runs, threads):
             raise CheckError(f"no power report for {label} in {log}")
         pins = (int(annotated.group(1)) if annotated else 0, int(missing.group(1)) if missing else 0)
         cells_w = sum(float(group.group(1)) for group in groups)
-        results.append((label, cells_w, pins))
+        results.append((label, cells_w, pins, units))
     if len(results) != len(runs) // 3:
         raise CheckError(f"{len(results)} power reports in {log}, expected {len(runs) // 3}")
-    return results, int(sinks.group(1)) if sinks else -1
+    return results, int(sinks.group(1)) if sinks else -1, parasitics.group(1)
+
+
+# Add up the standard-cell power of each unit, the first level of the
+# instance names. Cells at the level's own top are the clock tree's buffers,
+# split at the clock gates, and the few that repair put there.
+def unit_power(block, macros, ungated):
+    section = re.search(r"^INSTANCES \S+\n(.*?)^END_INSTANCES", block, re.M | re.S)
+    units = {}
+    if not section:
+        return units
+    for line in section.group(1).splitlines():
+        fields = line.split()
+        if len(fields) != 5:
+            continue
+        try:
+            total = float(fields[3])
+        except ValueError:
+            continue
+        name = fields[4].replace("\\", "")
+        if name in macros or fields[4] in macros:
+            continue
+        if name in ungated:
+            unit = "clock tree, ungated"
+        elif "/" in name:
+            unit = name.split("/")[0]
+        elif re.match(r"(clkbuf|clkload|delaybuf|cts)", name):
+            unit = "clock tree, gated"
+        else:
+            unit = "level top"
+        units[unit] = units.get(unit, 0.0) + total
+    return units
+
+
+def print_units(title, runs, scale):
+    names = sorted(runs["idle"], key=lambda unit: -runs["idle"][unit])
+    print(f"{title:24s} {'idle mW':>9s} {'workload mW':>12s}")
+    for unit in names:
+        print(f"  {unit:22s} {1e3 * runs['idle'][unit] / scale:9.3f} "
+              f"{1e3 * runs['workload'].get(unit, 0.0) / scale:12.3f}")
 
 
 def main():
     threads = int(os.environ.get("THREADS", "4"))
     directory = os.environ.get("POWER_DIR", "build/checks/idle_power")
-    slice_odb = os.environ.get("POWER_SLICE_ODB", "build/tmr_slice/7_repair.odb")
-    top_odb = os.environ.get("POWER_TOP_ODB", "build/wabash_tmr/repair.odb")
-    views = [os.environ.get("POWER_SLICE_VIEW", "build/slice_views/tmr_slice_TT.lib")]
+    slice_odb = os.environ.get("POWER_SLICE_ODB", "")
+    top_odb = os.environ.get("POWER_TOP_ODB", "")
+    views = [os.environ.get("POWER_SLICE_VIEW", "")]
     given = {"idle": os.environ.get("POWER_IDLE_SAIF", ""), "workload": os.environ.get("POWER_WORKLOAD_SAIF", "")}
     os.makedirs(os.path.join(ROOT, directory), exist_ok=True)
     faults = []
@@ -286,8 +396,10 @@ def main():
         # Copy the databases first, since the flow may write them again
         # while the check runs
         copies = {}
+        if not views[0] or not os.path.isfile(os.path.join(ROOT, views[0])):
+            raise CheckError(f"no slice view at TT '{views[0]}' (POWER_SLICE_VIEW)")
         for level, source in ((SLICE, slice_odb), (TOP, top_odb)):
-            if not os.path.isfile(os.path.join(ROOT, source)):
+            if not source or not os.path.isfile(os.path.join(ROOT, source)):
                 raise CheckError(f"no database {source}")
             copies[level] = os.path.join(directory, f"{level}.odb")
             shutil.copyfile(os.path.join(ROOT, source), os.path.join(ROOT, copies[level]))
@@ -325,11 +437,11 @@ def main():
         for name in ("idle", "workload"):
             for index in range(8):
                 runs += [f"{name}:{index}", files[SLICE, name], f"{BENCH}/dut/gen_slice\\\\[{index}\\\\]/slice"]
-        slices, slice_sinks = level_power(directory, SLICE, slice_odb, [], runs, threads)
+        slices, slice_sinks, slice_wires = level_power(directory, SLICE, slice_odb, [], runs, threads)
         runs = []
         for name in ("idle", "workload"):
             runs += [name, files[TOP, name], f"{BENCH}/dut"]
-        tops, top_sinks = level_power(directory, TOP, top_odb, views, runs, threads)
+        tops, top_sinks, top_wires = level_power(directory, TOP, top_odb, views, runs, threads)
     except CheckError as error:
         print(f"FAIL: {error}")
         print("FAIL: idle power check")
@@ -338,11 +450,14 @@ def main():
     # Add up the standard-cell power of both levels for each run
     figures = {}
     pins = {}
-    for label, watts, counts in slices + tops:
+    units = {SLICE: {"idle": {}, "workload": {}}, TOP: {"idle": {}, "workload": {}}}
+    for label, watts, counts, unit_watts in slices + tops:
         name = label.split(":")[0]
         level = SLICE if ":" in label else TOP
         figures.setdefault(name, {}).setdefault(level, 0.0)
         figures[name][level] += watts
+        for unit, value in unit_watts.items():
+            units[level][name][unit] = units[level][name].get(unit, 0.0) + value
         pins.setdefault(level, [0, 0])
         pins[level][0] += counts[0]
         pins[level][1] += counts[1]
@@ -350,6 +465,9 @@ def main():
     for name in ("idle", "workload"):
         total = figures[name][SLICE] + figures[name][TOP]
         print(f"{name:10s} {1e3 * figures[name][SLICE]:10.3f} {1e3 * figures[name][TOP]:10.3f} {1e3 * total:10.3f}")
+    print_units("slice unit, per slice", units[SLICE], 8)
+    print_units("top unit", units[TOP], 1)
+    print(f"wires: {SLICE} {slice_wires}, {TOP} {top_wires}")
     idle = figures["idle"][SLICE] + figures["idle"][TOP]
     workload = figures["workload"][SLICE] + figures["workload"][TOP]
     for level, (annotated, missing) in pins.items():
@@ -357,6 +475,9 @@ def main():
         print(f"{level}: {share:.1f}% of pins annotated from the activity files")
         if share < 95.0:
             faults.append(f"{level}: only {share:.1f}% of pins have simulated activity, the rest are guessed")
+    for level, wires in ((SLICE, slice_wires), (TOP, top_wires)):
+        if wires != "extracted":
+            notes.append(f"{level} is not routed: its wires are estimated from placement")
     for level, sinks in ((SLICE, slice_sinks), (TOP, top_sinks)):
         if sinks > 0:
             notes.append(f"{level} has no clock tree yet ({sinks} clock pins on the clk port's net): "

@@ -13,6 +13,7 @@ module check_reset_x_tb;
   integer    faults;
   integer    checked;
   integer    ready_cycle;
+  integer    netlist;
 
   // Top level, every input defined and every register left unknown
   wabash_tmr top (
@@ -73,6 +74,7 @@ module check_reset_x_tb;
     faults = 0;
     checked = 0;
     ready_cycle = -1;
+    netlist = $test$plusargs("netlist");
     clk = 1'b0;
     rst_n = 1'b0;
     ts_value = 32'h0001_2345;
@@ -93,10 +95,12 @@ module check_reset_x_tb;
       judge("evt1_ready", ^top.evt1_ready !== 1'bx);
       judge("exp0_valid", ^top.exp0_valid !== 1'bx);
       judge("exp1_valid", ^top.exp1_valid !== 1'bx);
-      judge("top scan_out", ^top.scan_out !== 1'bx);
+      if (!netlist) begin
+        judge("top scan_out", ^top.scan_out !== 1'bx);
+        judge("slice scan_out", ^slice.scan_out !== 1'bx);
+      end
       judge("slice lane_credit", ^slice.lane_credit !== 1'bx);
       judge("slice exp_valid", ^slice.exp_valid !== 1'bx);
-      judge("slice scan_out", ^slice.scan_out !== 1'bx);
       if (ready_cycle < 0 && top.evt0_ready === 1'b1 && top.evt1_ready === 1'b1) begin
         ready_cycle = cycle;
       end

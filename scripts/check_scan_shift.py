@@ -63,6 +63,8 @@ write_verilog -remove_cells $physical $::env(CHECK_NETLIST)
 
 
 def write_netlist(odb, netlist, log, edit="", threads=4):
+    if not odb:
+        raise CheckError(f"no database given for {os.path.basename(netlist)}")
     if not os.path.isfile(os.path.join(ROOT, odb)):
         raise CheckError(f"no database {odb}")
     script = os.path.join(os.path.dirname(netlist), "write_netlist.tcl")
@@ -379,9 +381,24 @@ def simulate(module, netlists, models, directory, cycles, threads):
                                     connections=",\n".join(connections), pattern=pattern,
                                     output=output, half=SHIFT_PERIOD_NS // 2))
     say(f"building {module.name} in Verilator")
-    command = verilator_command(directory, threads, len(netlists) > 1)
-    run(command + ["--top-module", "scan_shift_tb", harness] + netlists + libraries(models),
-        os.path.join(directory, "verilator.log"))
+    hierarchical = len(netlists) > 1
+    command = verilator_command(directory, threads, hierarchical)
+    try:
+        run(command + ["--top-module", "scan_shift_tb", harness] + netlists + libraries(models),
+            os.path.join(directory, "verilator.log"))
+    except CheckError:
+        objects = os.path.join(directory, "obj")
+        library = os.path.join(ROOT, objects, f"V{SLICE}", f"lib{SLICE}.a")
+        if not hierarchical or not os.path.isfile(library):
+            raise
+        # Verilator's hierarchical build once archived the slice's library
+        # without Vtmr_slice.o, so the link failed. Archive it again from
+        # its objects and link once more.
+        say("the hierarchical build failed, archiving the slice's library again and linking")
+        os.remove(library)
+        run(["make", "-C", os.path.join(objects, f"V{SLICE}"), "-f", f"V{SLICE}.mk", f"lib{SLICE}", "-j", str(threads)],
+            os.path.join(directory, "library.log"))
+        run(["make", "-C", objects, "-f", "Vscan_shift_tb.mk", "-j", str(threads)], os.path.join(directory, "link.log"))
     say(f"shifting {cycles} cycles at {SHIFT_PERIOD_NS} ns through {chains} chains")
     run([os.path.join(directory, "obj", "Vscan_shift_tb")], os.path.join(directory, "simulation.log"))
     with open(output) as handle:
@@ -500,8 +517,7 @@ def main():
     threads = int(os.environ.get("THREADS", "4"))
     directory = os.environ.get("SCAN_DIR", "build/checks/scan_shift")
     levels = os.environ.get("SCAN_LEVELS", f"{SLICE} {TOP}").split()
-    databases = {SLICE: os.environ.get("SCAN_SLICE_ODB", "build/tmr_slice/7_repair.odb"),
-                 TOP: os.environ.get("SCAN_TOP_ODB", "build/wabash_tmr/repair.odb")}
+    databases = {SLICE: os.environ.get("SCAN_SLICE_ODB", ""), TOP: os.environ.get("SCAN_TOP_ODB", "")}
     edit = os.environ.get("SCAN_EDIT", "")
     os.makedirs(os.path.join(ROOT, directory), exist_ok=True)
 

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Levels as LEVEL=FILE, a database or a netlist whose top module is LEVEL
-inputs=${VT_INPUTS:-"tmr_slice=build/tmr_slice/7_repair.odb wabash_tmr=build/wabash_tmr/repair.odb"}
+inputs=${VT_INPUTS:-}
 limit=${VT_SLVT_LIMIT_PCT:-32}
 out=${VT_DIR:-build/checks/vt_mix}
 threads=${THREADS:-4}
@@ -55,6 +55,7 @@ puts "UNKNOWN $unknown"
 TCL
 
 # Count each level
+[ -n "$inputs" ] || fail "VT_INPUTS names no file"
 summary=$out/summary.txt
 : > "$summary"
 for entry in $inputs; do

@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# Full sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+make_command=${SIGNOFF_MAKE:-make}
+logs=build/signoff/summary_logs
+summary=build/signoff/summary.txt
+pending=signoff/pending
+mkdir -p "$logs"
+rm -f "$summary"
+failed=()
+steps=0
+
+# Own checks and the pending key that holds each one's miss
+checks=(
+    check-reset-x:four_state_reset
+    check-reset-x-netlist:four_state_reset_netlist
+    check-scan-shift:scan_shift
+    check-vt-mix:slvt_share
+    check-clock-skew:port_register_skew
+    check-slice-floorplan:slice_floorplan
+    check-top-floorplan:top_floorplan
+    check-idle-power:idle_power
+)
+
+# Write a step's verdict line to the summary
+note() {
+    printf '%-31s %-8s %s\n' "$1" "$2" "$3" | tee -a "$summary"
+}
+
+# Find the pending row of one of the project's own keys
+pending_row() {
+    [ -f "$pending" ] && awk -v key="$1" '$1 == key {found = 1} END {exit !found}' "$pending"
+}
+
+# Ask make whether it has a rule for a target
+make_knows() {
+    $make_command -pq FORCE 2>/dev/null | grep "^$1:" > /dev/null
+}
+
+# Run one step to its end and log it (1: name, then the command)
+run_step() {
+    local name=$1
+    shift
+    local log=$logs/$name.log
+    local start=$SECONDS
+    echo "signoff_all: $name: $*"
+    "$@" > "$log" 2>&1
+    status=$?
+    minutes=$(((SECONDS - start + 30) / 60))
+    steps=$((steps + 1))
+}
+
+# Judge a build step by its exit status
+build_step() {
+    local name=$1
+    run_step "$@"
+    local targets
+    targets=$(printf '%s\n' "${@:2}" | grep -vE -e '^--' -e '=' -e '/make$' -e '^make$' | xargs)
+    if [ $status -eq 0 ]; then
+        note "$name" pass "make $targets ($minutes min)"
+    else
+        note "$name" FAIL "make $targets: exit $status, $(grep -E 'Error|ERROR' "$logs/$name.log" | tail -1 | cut -c1-200)"
+        failed+=("$name")
+    fi
+}
+
+# Judge a sign-off run by its last line, its verdict
+signoff_step() {
+    local name=$1
+    run_step "$@"
+    local verdict
+    verdict=$(tail -n 1 "$logs/$name.log" | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)')
+    case $verdict in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*)
+            note "$name" "$(echo "$verdict" | cut -d' ' -f2)" "$verdict ($minutes min)" ;;
+        "")
+            note "$name" FAIL "no verdict line, exit $status"
+            failed+=("$name") ;;
+        *)
+            note "$name" FAIL "$verdict"
+            failed+=("$name") ;;
+    esac
+}
+
+# Judge an own check by its exit status and last PASS or FAIL line, and
+# hold it to its pending row
+check_step() {
+    local name=$1
+    local key=$2
+    shift 2
+    run_step "$name" "$@"
+    local verdict
+    verdict=$(grep -E '^(PASS|FAIL)' "$logs/$name.log" | tail -1)
+    [ -n "$verdict" ] || verdict="no PASS or FAIL line, exit $status"
+    if [ $status -eq 0 ] && [[ $verdict == PASS* ]]; then
+        if [ -n "$key" ] && pending_row "$key"; then
+            note "$name" FAIL "$verdict, but $pending still lists $key"
+            failed+=("$name")
+        else
+            note "$name" pass "$verdict"
+        fi
+    elif [ -n "$key" ] && pending_row "$key"; then
+        note "$name" pending "$verdict ($pending: $key)"
+    else
+        note "$name" FAIL "$verdict"
+        failed+=("$name")
+    fi
+}
+
+# Name the commit, and say whether the tree differs from it
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+    commit="$commit with local changes"
+fi
+echo "signoff_all: $(date '+%F %T'), commit $commit, THREADS=$threads" | tee "$summary"
+
+# Build the slice's final database, GDS and views, then sign it off
+slice_targets="slice-final slice-final-views"
+build_step slice-build $make_command --no-print-directory $slice_targets THREADS="$threads"
+signoff_step slice-signoff signoff run signoff/tmr_slice.toml --out build/signoff/tmr_slice -j "$threads"
+
+# Build the top's final database and GDS, then sign it off. Its sign-off
+# needs the slice's run to exist, not to pass.
+build_step top-build $make_command --no-print-directory top-final THREADS="$threads"
+signoff_step top-signoff signoff run signoff/wabash_tmr.toml --out build/signoff/wabash_tmr -j "$threads"
+
+# Time both levels flat
+if make_knows flat-timing; then
+    check_step flat-timing flat_timing $make_command --no-print-directory flat-timing THREADS="$threads"
+    sed 's/^/    /' build/flat/summary.txt 2>/dev/null | tee -a "$summary"
+else
+    note flat-timing FAIL "make has no flat-timing target"
+    failed+=(flat-timing)
+    steps=$((steps + 1))
+fi
+
+# Run the own checks on the final databases, then each on its bad input
+check_step check-databases "" $make_command --no-print-directory check-databases
+for entry in "${checks[@]}"; do
+    target=${entry%%:*}
+    check_step "$target" "${entry#*:}" $make_command --no-print-directory "$target" THREADS="$threads"
+done
+for entry in "${checks[@]}"; do
+    target=${entry%%:*}-selftest
+    check_step "$target" "" $make_command --no-print-directory "$target" THREADS="$threads"
+done
+
+if [ ${#failed[@]} -eq 0 ]; then
+    note "make signoff" pass "$steps steps, every sign-off verdict PASS or OPEN, every own check passed or pending"
+    exit 0
+fi
+note "make signoff" FAIL "${#failed[@]} of $steps steps failed: ${failed[*]}"
+exit 1
