@@ -14,21 +14,21 @@ It took 16 minutes on 8 cores and ended::
 The run wrote its figures to ``runs/signoff.csv`` for later runs to be
 compared with.
 
-=========================================  ==================  ==========
-Figure                                     Value               Limit
-=========================================  ==================  ==========
-Setup slack, func, SS / TT / FF (ps)       24.6 / 138.2 / 181.2  0
-Hold slack, func, SS / TT / FF (ps)        14.1 / 8.3 / 3.2    0
-Setup slack, shift, SS (ps)                3,589.6             0
-Clock arrival at SS, mean (ps)             287.3
-Port-register skew, from the mean (ps)     27.9                58.8
-Clock-pin slew at TT (ps)                  40.1                60
-Static IR drop (%)                         0.62                1.0
-Power with the workload's activity (mW)    14.9
-DRC violations outside the stock classes   0                   0
-Lines / branches covered (%)               99.8 / 99.1         90
-Mutants caught, all / control (%)          90 / 95             85 / 70
-=========================================  ==================  ==========
+========================================  ====================  =======
+Figure                                    Value                 Limit
+========================================  ====================  =======
+Setup slack, func, SS / TT / FF (ps)      24.6 / 138.2 / 181.2  0
+Hold slack, func, SS / TT / FF (ps)       14.1 / 8.3 / 3.2      0
+Setup slack, shift, SS (ps)               3,589.6               0
+Clock arrival at SS, mean (ps)            287.3
+Port-register skew, from the mean (ps)    27.9                  58.8
+Clock-pin slew at TT (ps)                 40.1                  60
+Static IR drop (%)                        0.62                  1.0
+Power with the workload's activity (mW)   14.9
+DRC violations outside the stock classes  0                     0
+Lines / branches covered (%)              99.8 / 99.1           90
+Mutants caught, all / control (%)         90 / 95               85 / 70
+========================================  ====================  =======
 
 Power includes the four SRAMs at the specification's 1.8 mW each
 (9.7 mW), so the standard cells take 5.3 mW. The IR drop is the slice's

@@ -17,3 +17,5 @@ top-07,a19d09b,wabash_tmr,repair,6.1,0,10.1,,,3860,"port buffers (296 in, 180 ou
 top-08,a19d09b,wabash_tmr,cts,5.1,0,9.8,,,4178,"trunk of 6 BUFx12 to the root, 9 gates and their enable cones at the root, slices on own pair branches balanced at SS (pins 511-533 ps against 525), top tree delayed by 7 buffers (mean 797 ps SS, 511 FF), 2 far sinks on own chains, 1810 hold buffers; estimated parasitics"
 top-09,9b2b658,wabash_tmr,final,-114.2,-336,-20.5,0,0,4518,"trial on the older slice views and trial-A tree; sign-off --only timing,layout: routing, grid, power pass; slack, electrical (gate SE slew 490 ps), clocks (ts_middle_change 92 ps skew), ir (1.70/1.79%) fail; DRT 1964 s"
 top-10,a19d09b,wabash_tmr,final,-11.0,-68.8,-13.0,0,0,4445,"built on the routed slice's views; global route 15.6% without overflow, detailed route 0 violations in 25 min 54 s; sign-off --only timing,layout: ir 1.20/1.15% pass, routing pass; slack (scan_in[75] setup, 33 port-input holds), clocks (out_exp_word[20] 69.6 ps early), electrical (one pin 321.6 ps) fail; post-route repair stopped on DRT-1231"
+top-11,413c29b,wabash_tmr,eco,8.9,0,-17.5,0,0,,"threshold-voltage ECO on the routed top, flow extraction: 54 setup swaps, 1 slew swap, 6 hold swaps, no wire changed; SS from -23.5 ps, FF hold TNS from -37.4 to -19.5 ps"
+top-12,841d325,wabash_tmr,signoff,-8.8,-8.8,-9.6,0,0,4445,"whole sign-off run, both modes: SIGNOFF OPEN (slack and clocks open in signoff/pending); DRC, LVS, IR 1.20/1.15%, levels pass; 500,346 um of wire; 131.1 mW with the slices"

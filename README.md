@@ -8,55 +8,110 @@ transmit scheduler when a timer expires. It is built in ASAP7 for 850 MHz as
 a top level, `wabash_tmr`, around eight copies of a hardened slice,
 `tmr_slice`, each holding 1,024 connections in four 256x128 SRAM banks.
 
-![Placed top level: eight slices in mirrored pairs around the spine](doc/images/wabash_tmr_placed.png)
+![Routed top level: eight slices in mirrored pairs around the spine](doc/images/wabash_tmr_routed.png)
 
-The design is not signed off. Both levels are placed at full size on their
-floorplans and meet the placement timing target. Clock trees, routing,
-GDS, the sign-off runs and the project's own checks (scan shift, four-state
-reset, idle power, port skew) are the next work. No full sign-off run has
-been made yet, and `signoff/pending` lists the one miss that the CI checks
-see: the top's mutant score.
+## Status
+
+The RTL is frozen at commit 8d12ad7 (specification, "RTL freeze"). After
+the freeze, an RTL change needs a reason from a sign-off report, a review or
+a failing test, named in its commit message.
+
+Both levels are routed to GDS at full size. The slice passes the whole
+sign-off run in both modes (`SIGNOFF PASS`). The top is routed on the
+slice's views, with a threshold-voltage ECO on the routed database, and its
+whole sign-off run passes every check but two: slack (setup at SS short by
+8.8 ps on one clock-gating check, and 33 port-input hold paths short by up
+to 9.6 ps at FF) and clocks (one port register 69.6 ps before the mean,
+against 58.8 ps). Those four items stand in `signoff/pending`, so the top's
+verdict is `SIGNOFF OPEN`, not signed off.
+
+`signoff/pending` lists every miss with its figure. The project's own
+checks that miss are idle power and flat timing (scan inputs into slices 6
+and 7 short by up to 34.8 ps at SS, and the same port-input holds at FF).
 
 ## Targets and results
 
-Figures come from the runs named beside them (`runs/table.csv` and the
-records in `runs/`). Placement figures use estimated parasitics and ideal
-clocks, and the top's rest on an abstract of the placed slice, so they are
-estimates.
+Each figure names the run that made it (`runs/table.csv`, the records in
+`runs/`, and `runs/signoff.csv` for the sign-off runs). Figures that rest on
+the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Events per cycle, uniform random connections | at least 1.98 | 2.00 | bench `+test=workload`, 239c448 |
-| Slice rate, random banks / one bank / one connection | 1 / 0.5 / 1/6 | 1.00 / 0.50 / 0.167 | bench slice runs, 239c448 |
-| Mutants caught, slice / top | 26 of 30 and 14 of 20 | 27 and 18 / 21 of 30 (open) | CI sign-off function runs, 239c448 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, slice (placed) | WNS no worse than -59 ps | +111.5 ps | slice-06, 8d12ad7 |
-| Setup at SS, top (placed, slice abstract) | WNS no worse than -59 ps | +2.4 ps | top-06, 09ecb09 |
-| Hold at FF, slice / top (placed) | met | +11.2 / +15.4 ps | slice-06, top-06 |
-| Slice outline and starting utilization | 1.6:1, 54% | 1.600, 54.0% (55.8% after repair) | slice-05 |
+| Events per cycle, uniform random connections | at least 1.98 | 2.00 | sign-off bench, `+test=workload` |
+| Slice rate, random banks / one bank / one connection | 1 / 0.5 / 1/6 | 1.00 / 0.50 / 0.167 | sign-off bench, slice runs |
+| Expiry delay, lone timer, idle design | specification, "Expiry delay": 105 cycles at most | 89 to 105 cycles | bench `+test=idle`, seeds 1 to 40 |
+| Mutants caught, slice / top | 26 of 30 and 14 of 20 | 27 and 19 / 28 and 18 | slice-10 sign-off; CI function run |
+| Line and branch coverage, slice / top | 90% | 99.8% and 99.1% / 99.9% and 99.5% | slice-10; CI function run |
+| Setup at SS, func, extracted, slice | met | +24.6 ps | slice-10 |
+| Hold at FF, func, extracted, slice | met | +3.2 ps | slice-10 |
+| Setup at SS / hold at FF, top (slice by its Liberty) | met | -8.8 ps / -9.6 ps (open) | top-12 |
+| Flat timing, both levels, func and shift, SS and FF | met | func SS setup -34.8 ps (7 scan-input paths into slices 6 and 7), func and shift FF hold -9.6 ps (33 port inputs), hold inside the slices +3.2 ps (open) | `make flat-timing`, runs/flat-timing.rst |
+| Port-register skew from the mean, slice / top | at most 58.8 ps | 27.9 ps / 69.6 ps (open) | slice-10 / top-12 |
+| Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.62% / 1.20%, so 1.82% in all | slice-10 / top-12 |
+| DRC and LVS, slice / top | no class beyond a stock block's | clean / clean | slice-10 / top-12 |
 | Channels between slices | at most 10 um | 5.13 um | top-01 |
-| Scan chains, slice / top | at most 800 flops | 10 of at most 576 / 7 of 670 | slice-05, top-04 |
-| SLVT share, slice / top | at most 32% of cells | 24.8% / 22.9% | slice-06, top-06 |
-| Timing after routing, both modes, extracted | met at SS and FF | not run | |
-| Static IR drop | at most 2.5% per rail | not run | |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| DRC, LVS | clean | not run | |
+| Scan chains, slice / top | at most 800 flops | 10 of at most 581 / 7 of 670 | own check, runs/own-checks.rst |
+| SLVT share | at most 32% of cells | 21.1% slice, 23.6% top, 21.4% overall | own check |
+| Idle standard-cell power | at most 15% of full load | 34.7% (open) | own check (open) |
 
 ## Using the repository
 
 The project needs the machine's tools as installed: OpenROAD-flow-scripts
-in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD, Yosys, Verilator,
-Icarus Verilog, and the `signoff` command, which is the project's sign-off.
-`make model` needs Debian's `rumur`.
+in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD, OpenSTA, Yosys,
+KLayout, Verilator, Icarus Verilog, and the `signoff` command, which is the
+project's sign-off. `make model` needs Debian's `rumur`, and `make test`
+needs `python3-docutils`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI checks: sign-off's function checks (lock, design, bench, mutants) on both levels, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
-| `make slice-repair` | The slice from synthesis through floorplan, grid, scan swap, placement, scan stitching and timing repair at SS and FF |
-| `make top-repair` | The slice's views, then the top from synthesis through repair |
+| `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks, with a summary in `build/signoff/summary.txt` |
+| `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
+| `make top-final` | The top from synthesis to its routed database and GDS, on the routed slice's views |
+| `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
+| `make own-checks` | The project's own checks (scan shift, four-state reset, SLVT share, idle power, clock insertion, top floorplan) |
 | `make model` | The two Murphi models (about eight minutes) |
 
 Stages rerun only when the content of their inputs changes. The build
-folder `build/` is not committed.
+folder `build/` is not committed. A whole `make signoff` takes about four
+hours on 8 threads, most of it in the two detailed routes.
+
+## Open items
+
+Each item below is either a row in `signoff/pending` or a known gap.
+
+- **Top timing (pending).** After the ECO, sign-off reads setup at SS
+  8.8 ps short on the enable of one station's clock gate, and hold at FF
+  up to 9.6 ps short on 33 paths from `evt0_data` and `evt1_data` into
+  ingress registers clocked about 94 ps after the mean arrival. One
+  station register is clocked 69.6 ps before the mean of the port
+  registers (limit 58.8 ps). The top's tree spreads its registers over
+  124 ps. Closing these needs hold buffers and a rebalanced tree, which
+  need a working detailed-route ECO (runs top-10, top-11, slice-09).
+- **Flat timing (own check, open).** Across both levels, the functional
+  scan inputs into slices 6 and 7 miss setup at SS by up to 34.8 ps, and the
+  top's port-input holds miss at FF by 9.6 ps. Hold inside the slices is
+  +3.2 ps (runs/flat-timing.rst). The flat script edits a run-time copy of
+  the kit's clock-gate Liberty so that OpenSTA times gated registers, as
+  the sign-off notes describe.
+- **Idle power (pending, 34.7% against 15%).** The clock trees ahead of
+  the gates draw 7.7 of the 18.1 mW at idle, and the top's expiry merge,
+  event ingress, configuration, steering and egress run on the free clock.
+  The slice's sweep reads a summary every cycle even with the timestamp
+  still. The changes that would answer it, each an RTL change after the
+  freeze: clock gates on the top's merge, ingress, configuration, steering
+  and egress, enabled by their valid inputs, and a sweep that stops after
+  one pass with no timestamp change and no summary write.
+- **Slice hold margin.** The slice passes with 3.2 ps of hold at FF. An ECO
+  to add margin was tried and stopped (slice-09).
+- **Coverage of the model counterexamples.** The bench replays each
+  Murphi counterexample, but the scan-forwarding replay never reaches its
+  condition in this RTL, and no replay was run against RTL with its fix
+  removed (runs/models.rst).
+- **Stock DRC markers.** DRC ran on 44 of the slice's 216 windows and 395
+  of the top's 1,971, and left out 14,669 and 170,471 markers in rules
+  that stock blocks break too. ASAP7 has no LVS deck, so LVS traced metal
+  to cell pins. The SRAM has no layout and was taken as its LEF pins.
 
 ## Layout of the repository
 
@@ -67,7 +122,7 @@ folder `build/` is not committed.
 | `model/` | The Murphi models of the timer protocol and the slice pipeline |
 | `constraints/` | SDC for each level, with scan ports in a second file |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and flat timing |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review, models |
 | `runs/` | The run table and a record of each run that decided something |
