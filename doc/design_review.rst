@@ -119,8 +119,10 @@ results of those runs are kept in runs/.
        one cycle the sender saw ready high and counted its event as
        taken, while the same edge cleared the skid register.
      - high
-     - ``evtN_ready`` and ``expN_valid`` are ANDed with ``rst_n`` at the
-       port, and ``rst_n`` has an input budget.
+     - ``evtN_ready`` is ANDed with ``rst_n`` at the port, and ``rst_n``
+       has an input budget. ``expN_valid`` comes from the egress register
+       alone, which clears at the first edge with ``rst_n`` low
+       (specification, change A11).
      - ``+test=reset``
    * - 12
      - A due bucket's summary was rewritten only when its scan ended, at

@@ -217,7 +217,8 @@ What the pipeline model leaves out
   becomes due then is found at the next visit.
 * The 16-entry FIFO (the model has four entries) and the 64-cycle scan age
   (two in the model). The bounded waits above are in the model's scale.
-* The real scan order and bucket size, 32 connections at ``BUCKETS`` = 32.
+* The real scan order and bucket size, 64 connections of a slice at
+  ``BUCKETS`` = 16.
 * In each configuration, what the table above does not list. The version
   check runs only in the forwarding configuration, values and the summary
   only in the sweep and liveness configurations.
