@@ -67,7 +67,7 @@ needs `python3-docutils`.
 | `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
-| `make top-final` | The top from synthesis to its routed database and GDS, on the routed slice's views |
+| `make top-final` | The top from synthesis through its ECO to its routed database and GDS, on the routed slice's views (run the slice's targets first) |
 | `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
 | `make own-checks` | The project's own checks (scan shift, four-state reset, SLVT share, idle power, clock insertion, top floorplan) |
 | `make model` | The two Murphi models (about eight minutes) |
