@@ -11,12 +11,14 @@ THREADS ?= 8
 HASHDIR := build/hash
 
 # Content stamps: a stamp is rewritten only when the content of its inputs
-# changes, so a fresh checkout with new file dates reruns nothing.
+# changes, so a fresh checkout with new file dates reruns nothing. Each check
+# writes a file of its own (the shell's process number), so two makes that
+# run side by side in one build folder can check the same stamp.
 define content_stamp
 $(HASHDIR)/$(1).sha: FORCE
 	@mkdir -p $(HASHDIR)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; cat $(2) | sha256sum > $$$$new && \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE all test model signoff clean

@@ -10,8 +10,15 @@ summary=build/signoff/summary.txt
 pending=signoff/pending
 mkdir -p "$logs"
 rm -f "$summary"
-failed=()
-steps=0
+# Steps and failures are counted in files, since some steps run side by side
+# in subshells
+failures=build/signoff/summary_failed
+stepcount=build/signoff/summary_steps
+rm -f "$failures" "$stepcount"
+touch "$failures" "$stepcount"
+fail() {
+    echo "$1" >> "$failures"
+}
 
 # Own checks and the pending key that holds each one's miss
 checks=(
@@ -52,7 +59,7 @@ run_step() {
     "$@" > "$log" 2>&1
     status=$?
     minutes=$(((SECONDS - start + 30) / 60))
-    steps=$((steps + 1))
+    echo "$name" >> "$stepcount"
 }
 
 # Judge a build step by its exit status
@@ -65,7 +72,7 @@ build_step() {
         note "$name" pass "make $targets ($minutes min)"
     else
         note "$name" FAIL "make $targets: exit $status, $(grep -E 'Error|ERROR' "$logs/$name.log" | tail -1 | cut -c1-200)"
-        failed+=("$name")
+        fail "$name"
     fi
 }
 
@@ -80,10 +87,10 @@ signoff_step() {
             note "$name" "$(echo "$verdict" | cut -d' ' -f2)" "$verdict ($minutes min)" ;;
         "")
             note "$name" FAIL "no verdict line, exit $status"
-            failed+=("$name") ;;
+            fail "$name" ;;
         *)
             note "$name" FAIL "$verdict"
-            failed+=("$name") ;;
+            fail "$name" ;;
     esac
 }
 
@@ -100,7 +107,7 @@ check_step() {
     if [ $status -eq 0 ] && [[ $verdict == PASS* ]]; then
         if [ -n "$key" ] && pending_row "$key"; then
             note "$name" FAIL "$verdict, but $pending still lists $key"
-            failed+=("$name")
+            fail "$name"
         else
             note "$name" pass "$verdict"
         fi
@@ -108,7 +115,7 @@ check_step() {
         note "$name" pending "$verdict ($pending: $key)"
     else
         note "$name" FAIL "$verdict"
-        failed+=("$name")
+        fail "$name"
     fi
 }
 
@@ -119,35 +126,54 @@ if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
 fi
 echo "signoff_all: $(date '+%F %T'), commit $commit, THREADS=$threads" | tee "$summary"
 
-# Build the slice's final database, GDS and views, then sign it off
+# Build the slice's final database, GDS and views
 slice_targets="slice-final slice-final-views"
 build_step slice-build $make_command --no-print-directory $slice_targets THREADS="$threads"
-signoff_step slice-signoff signoff run signoff/tmr_slice.toml --out build/signoff/tmr_slice -j "$threads"
 
-# Build the top's final database and GDS, then sign it off. Its sign-off
-# needs the slice's run to exist, not to pass.
-build_step top-build $make_command --no-print-directory top-final THREADS="$threads"
-signoff_step top-signoff signoff run signoff/wabash_tmr.toml --out build/signoff/wabash_tmr -j "$threads"
+# Two branches side by side: the top's build and sign-off, which take the
+# top's own thread count (six at eight or more), and the slice's sign-off,
+# the late change's bench, its slice layout and that layout's sign-off at the
+# slice's count. Both read the slice built above. The top's sign-off reads
+# the slice's sign-off report, so it waits for that run to end.
+slice_done=build/signoff/slice_branch.done
+rm -f "$slice_done"
+(
+    build_step top-build $make_command --no-print-directory top-final THREADS="$threads"
+    while [ ! -f "$slice_done" ]; do sleep 20; done
+    signoff_step top-signoff signoff run signoff/wabash_tmr.toml --out build/signoff/wabash_tmr -j "$threads"
+) &
+top_branch=$!
+(
+    signoff_step slice-signoff signoff run signoff/tmr_slice.toml --out build/signoff/tmr_slice -j "$threads"
+    touch "$slice_done"
+    build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
+    build_step eco-slice-build $make_command --no-print-directory slice-eco THREADS="$threads"
+    signoff_step eco-slice-signoff signoff run signoff/tmr_slice_eco.toml --out build/signoff/tmr_slice_eco -j "$threads"
+) &
+slice_branch=$!
+wait $top_branch $slice_branch
 
-# The late change: the patched copy and its bench, then its layouts at both
-# levels, built from the frozen ones, and the sign-off of each
-build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
-build_step eco-build $make_command --no-print-directory eco-layout THREADS="$threads"
-signoff_step eco-slice-signoff signoff run signoff/tmr_slice_eco.toml --out build/signoff/tmr_slice_eco -j "$threads"
+# Time both frozen levels flat, beside the late change's top, built from the
+# frozen top and the ECO slice, and its sign-off; then time the ECO levels flat
+flat() {
+    local dir=$1
+    shift
+    if make_knows flat-timing; then
+        check_step "$@" $make_command --no-print-directory flat-timing THREADS="$threads" FLAT_DIR="$dir" \
+            FLAT_SLICE_DIR=build/signoff/$slice_run FLAT_TOP_DIR=build/signoff/$top_run
+        sed 's/^/    /' "$dir/summary.txt" 2>/dev/null | tee -a "$summary"
+    else
+        note "$1" FAIL "make has no flat-timing target"
+        fail "$1"
+        echo "$1" >> "$stepcount"
+    fi
+}
+(slice_run=tmr_slice top_run=wabash_tmr flat build/flat flat-timing flat_timing) &
+flat_branch=$!
+build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads"
 signoff_step eco-top-signoff signoff run signoff/wabash_tmr_eco.toml --out build/signoff/wabash_tmr_eco -j "$threads"
-
-# Time both levels flat
-if make_knows flat-timing; then
-    check_step flat-timing flat_timing $make_command --no-print-directory flat-timing THREADS="$threads"
-    sed 's/^/    /' build/flat/summary.txt 2>/dev/null | tee -a "$summary"
-    check_step flat-timing-eco flat_timing_eco $make_command --no-print-directory flat-timing THREADS="$threads" \
-        FLAT_DIR=build/flat_eco FLAT_SLICE_DIR=build/signoff/tmr_slice_eco FLAT_TOP_DIR=build/signoff/wabash_tmr_eco
-    sed 's/^/    /' build/flat_eco/summary.txt 2>/dev/null | tee -a "$summary"
-else
-    note flat-timing FAIL "make has no flat-timing target"
-    failed+=(flat-timing)
-    steps=$((steps + 1))
-fi
+wait $flat_branch
+slice_run=tmr_slice_eco top_run=wabash_tmr_eco flat build/flat_eco flat-timing-eco flat_timing_eco
 
 # Run the own checks on the final databases, then each on its bad input
 check_step check-databases "" $make_command --no-print-directory check-databases
@@ -163,9 +189,11 @@ done
 # Collect the hand-off package
 build_step handoff $make_command --no-print-directory handoff
 
-if [ ${#failed[@]} -eq 0 ]; then
+steps=$(wc -l < "$stepcount")
+failed=$(xargs < "$failures")
+if [ -z "$failed" ]; then
     note "make signoff" pass "$steps steps, every sign-off verdict PASS or OPEN, every own check passed or pending"
     exit 0
 fi
-note "make signoff" FAIL "${#failed[@]} of $steps steps failed: ${failed[*]}"
+note "make signoff" FAIL "$(wc -l < "$failures") of $steps steps failed: $failed"
 exit 1
