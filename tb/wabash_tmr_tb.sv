@@ -2764,6 +2764,186 @@ module wabash_tmr_tb;
     sync();
   endtask
 
+  // A write of deadlines that are not yet due must not start a scan, which
+  // would hold up the scan of a bucket that comes due just after it. In one
+  // slice a scan first finds nothing in bucket 3, so that its summary holds
+  // no deadline. Row 50 of the bucket then takes an OPEN and a TRANSMIT
+  // that arms the retransmission timer 30 ticks out, at a deadline with
+  // bits 5 to 15 set, so that a summary lowered below it by any of those
+  // bits is due at once. Forty cycles later a tick makes due the delayed ACK
+  // of the last row that the scan of bucket 9 reads, and its word is held
+  // to the lone timer's bound. Nothing else may be armed, since the
+  // timestamp jumps up to 2^16 ticks.
+  task automatic writes_before_tick(int slice);
+    logic [12:0] written;
+    logic [12:0] lone [$];
+    logic [12:0] list [$];
+    logic [31:0] target;
+    written = conn_id(slice, 1, 50);
+    lone.push_back(conn_id(slice, 3, 159));
+    use_registers(2, 200, 30, 6, 1, 5000, 5);
+
+    // Empty bucket 3 and let a scan find it so
+    for (int i = 0; i < 64; i++) list.push_back(conn_id(slice, i % 4, 48 + i / 4));
+    close_all(list);
+    send(0, event_word(OPEN, written, 8'd0, 32'd0));
+    send(0, event_word(CLOSE, written, 8'd0, 32'd0));
+    sync();
+    set_ts(ts_cur + 6);
+    tick(300);
+
+    // Move time to the chosen deadline less 30, then arm the lone timer
+    set_reg(A_KEEPALIVE, 100000);
+    sync();
+    target = ts_cur;
+    while (((target + 32'd30) & 32'hFFE0) != 32'hFFE0) target++;
+    set_ts(target);
+    tick(20);
+    send(1, event_word(OPEN, lone[0], 8'd0, 32'd0));
+    send(1, due_segment(lone[0]));
+    idle_spell(200);
+
+    // Both writes, then the due tick
+    mark_words(lone);
+    send(0, event_word(OPEN, written, 8'd0, 32'd0));
+    send(0, event_word(TRANSMIT, written, 8'h08, 32'd0));
+    tick(40);
+    set_ts(ts_cur + 1);
+    await_words(lone, tick_word_bound(slice), $sformatf("due tick after writes of deadlines not due, slice %0d", slice));
+    lone.push_back(written);
+    close_all(lone);
+    sync();
+  endtask
+
+  // A row whose armed deadlines have no earliest modulo 2^22: its delayed
+  // ACK, armed due at once, is left 2^20 ticks behind by a jump of the
+  // timestamp, and a SEGMENT then arms the keepalive 1,000 ticks and the
+  // retransmission timer 2^20 ticks past the new time, while the scan of
+  // its bucket runs. The ACK is the only timer due, so once that scan and
+  // the rearm operation are done the bucket's summary is not due, and a
+  // lone timer of slice 0 that comes due at the next tick is held to the
+  // lone timer's bound. Nothing else may be armed.
+  task automatic deadlines_without_earliest();
+    logic [12:0] stale;
+    logic [12:0] lone [$];
+    int unsigned earlier;
+    int unsigned guard;
+    stale = conn_id(0, 3, 79);
+    lone.push_back(conn_id(0, 3, 159));
+    use_registers(1, 32'h0010_0000, 32'h0010_0000, 6, 0, 5000, 1000);
+
+    // Step round the slices' timestamp 2^20 ticks at a time, so that every
+    // summary left behind by closed rows comes due and is scanned empty
+    // before the jump below, then start just past zero
+    for (int step = 0; step < 4 || ts_cur[21:0] != 22'd0; step++) begin
+      set_ts((ts_cur | 32'h000F_FFFF) + 32'd1);
+      tick(1500);
+    end
+    set_ts(ts_cur + 32'd1000);
+    send(0, event_word(OPEN, stale, 8'd0, 32'd0));
+    idle_spell(200);
+
+    // Delayed ACK due at once, then the jump and the SEGMENT during the scan
+    earlier = model.expiry_count[stale];
+    send(0, due_segment(stale));
+    tick(30);
+    set_ts(ts_cur + 32'h0010_0000);
+    send(0, event_word(SEGMENT, stale, 8'h01, 32'd0));
+    set_reg(A_DACK, 1);
+    send(0, event_word(OPEN, lone[0], 8'd0, 32'd0));
+    send(0, due_segment(lone[0]));
+    guard = 0;
+    while (model.expiry_count[stale] == earlier && guard < 400) begin
+      tick();
+      guard++;
+    end
+    if (model.expiry_count[stale] == earlier) fail($sformatf("connection %0d: no expiry of its delayed ACK", stale));
+    if (!model.row_of(int'(stale)).arm[RTO] || !model.row_of(int'(lone[0])).arm[ACK])
+      fail("bench error: retransmission or lone delayed ACK not armed");
+
+    // Tick right after the scan's word
+    mark_words(lone);
+    set_ts(ts_cur + 1);
+    await_words(lone, tick_word_bound(0), "due tick after a row with no earliest deadline");
+    lone.push_back(stale);
+    close_all(lone);
+    sync();
+  endtask
+
+  // The scan's compare sees a row that reached W by the cycle of the
+  // compare. Row y of a bucket comes due at a tick, and x, read next (same
+  // row, next bank), takes a DATA segment with DACK at 0 a chosen number of
+  // cycles later, which arms a delayed ACK due at once. By the expiry delay
+  // table the read of y is granted 21 - p cycles before its word (pair p),
+  // and x is compared 4 cycles after that grant. By the event latency table
+  // x reaches W 12 + p cycles after its acceptance. So with the segment
+  // accepted 29 or more cycles before the word of y, x must leave the same
+  // scan, its word right behind. Any later, the write lowers the scan's
+  // value and a later scan finds x, within the event bound. Each trial aims
+  // at the last cycle that still counts, from the timing of the one before.
+  task automatic scan_meets_write(int slice, int bucket);
+    logic [12:0] x;
+    logic [12:0] y;
+    logic [12:0] list [$];
+    int unsigned tick_cycle;
+    int aim;
+    int slack;
+    int hits;
+    int unsigned guard;
+    x = conn_id(slice, 1, 16 * bucket + 10);
+    y = conn_id(slice, 0, 16 * bucket + 10);
+    list.push_back(x);
+    list.push_back(y);
+    use_registers(5000, 20000, 5000, 6, 1, 5000, 100000);
+    send(0, event_word(OPEN, x, 8'd0, 32'd0));
+    send(1, event_word(OPEN, y, 8'd0, 32'd0));
+    sync();
+
+    aim = 45;
+    hits = 0;
+    for (int t = 0; t < 6; t++) begin
+      // y due at the next tick, DACK at 0 for x
+      set_reg(A_DACK, 1);
+      send(1, due_segment(y));
+      sync();
+      set_reg(A_DACK, 0);
+      sync();
+      mark_words(list);
+      idle_spell(200);
+
+      // Tick, then the segment for x
+      set_ts(ts_cur + 1);
+      tick(1);
+      tick_cycle = cycle;
+      tick(aim - 1);
+      send(0, due_segment(x));
+      guard = 0;
+      while (words_missing(list) && guard < 400) begin
+        tick();
+        guard++;
+      end
+      if (words_missing(list)) fail($sformatf("slice %0d: no expiry words %0d cycles after the due tick", slice, guard));
+
+      // Judge x by the word of y
+      slack = int'(last_word[y]) - int'(accept_cycle[0]) - 29;
+      $display("cycle %0d: slice %0d: segment accepted %0d cycles after the tick, words at %0d and %0d, slack %0d",
+               cycle, slice, int'(accept_cycle[0]) - int'(tick_cycle), int'(last_word[y]) - int'(tick_cycle),
+               int'(last_word[x]) - int'(tick_cycle), slack);
+      if (slack >= 0 && last_word[x] > last_word[y] + 4)
+        fail($sformatf("slice %0d: connection %0d written %0d cycles before its scan compared it, expiry word %0d cycles after its neighbour's",
+                       slice, x, slack, int'(last_word[x]) - int'(last_word[y])));
+      if (int'(last_word[x]) - int'(accept_cycle[0]) > int'(EVENT_WORD_BOUND))
+        fail($sformatf("slice %0d: connection %0d: expiry word %0d cycles after its DATA segment, bound %0d",
+                       slice, x, int'(last_word[x]) - int'(accept_cycle[0]), EVENT_WORD_BOUND));
+      if (slack == 0) hits++;
+      aim = aim + slack;
+      tick(200);
+    end
+    if (hits < 2) fail($sformatf("bench error: slice %0d: only %0d writes met the compare of their row", slice, hits));
+    close_all(list);
+    sync();
+  endtask
+
   task automatic run_cases();
     logic [12:0] conn;
     logic [12:0] quiet [$];
@@ -2943,6 +3123,15 @@ module wabash_tmr_tb;
     words_at_gate_close();
     tick_wrap();
     ticks_while_waiting();
+    $display("cycle %0d: writes of deadlines not due just before a due tick, each slice", cycle);
+    close_every_row();
+    await_worst = 0;
+    for (int s = 0; s < 8; s++) writes_before_tick(s);
+    $display("cycle %0d: due ticks after writes, at most %0d cycles from the tick to the word", cycle, await_worst);
+    $display("cycle %0d: row whose deadlines have no earliest, beside a due tick", cycle);
+    deadlines_without_earliest();
+    $display("cycle %0d: a write that meets the scan's compare of its row", cycle);
+    scan_meets_write(0, 5);
     finish_run();
   endtask
 

@@ -125,16 +125,28 @@ Each item below is either a row in `signoff/pending` or a known gap.
   (DRT-1231). The ECO round therefore stops after two passes and requires
   that no marker names a changed net; sign-off judges the whole layout. The
   cause of the 353 markers was not found (runs, slice-11 and slice-15).
-- **Mutant survivors in the gate enables.** A busy term stuck at 1 keeps a
-  gate open and changes nothing at the ports, so the bench cannot see it,
-  and sign-off's bench may not read inside the design. The gated-against-free
-  miters fail when a gate never closes. Survivors in `tmr_earliest4`,
-  `tmr_forward_match` and the arbiter's urgent-scan rule have no directed
-  case yet.
-- **Coverage of the model counterexamples.** The bench replays each
-  Murphi counterexample, but the scan-forwarding replay never reaches its
+- **Mutant survivors.** The sign-off mutant check passes at both levels
+  (slice 29 of 30 and 17 of 20, top 29 of 30 and 17 of 20, with the
+  directed cases at the end of the `cases` run). The survivors left are
+  listed with the reason that no case catches them. Busy terms of the
+  clock-gate enables stuck at 1 (slice `ingress.busy`; top `update.busy`
+  twice and `ingress.busy`) keep a gate open and change no port, which the
+  gated-against-free miters show. `!clear_active` stuck at 1 in the
+  arbiter's drain enable and in the sweep pointer changes nothing, since
+  every write buffer is empty during the clear after reset and the clear
+  lasts 256 cycles, a whole number of sweep passes. `rearm_issued` in the
+  sweep's busy term is redundant with the arbiter's issue and rearm terms.
+  The arbiter's urgent-scan rule stuck open delays an expiry word by a few
+  cycles under a one-bank flood with rearms queued, which no bound in the
+  bench is tight enough to see. One control mutant (`ts_now[0]` stuck at 0
+  in the sweep's `now_change`) is caught by a single trial of the
+  gate-close case, so a change earlier in the `cases` run may lose it.
+- **Coverage of the model counterexamples.** The bench replays each Murphi
+  counterexample, but the scan-forwarding replay never reaches its
   condition in this RTL, and no replay was run against RTL with its fix
-  removed (runs/models.rst).
+  removed (runs/models.rst). The directed case `scan_meets_write` reaches
+  the condition by timing a write to the row that the scan reads next,
+  and catches the forwarding match stuck off.
 - **Stock DRC markers.** DRC ran on sampled windows and left out markers in
   rules that stock blocks break too. ASAP7 has no LVS deck, so LVS traced
   metal to cell pins. The SRAM has no layout and was taken as its LEF pins.
