@@ -13,7 +13,7 @@ checked first against a copy of the RTL with the mutant applied by hand:
 - ``writes_before_tick`` (in each slice): a write of a deadline that is not
   yet due, aimed so that its deadline sets bits 5 to 15, must not start a
   scan that holds up a lone timer due at the next tick. It catches the
-  earliest-of-four select bit stuck at 0 (top, slice 6: 146 cycles against
+  bit 11 of the earliest-of-four's selected deadline stuck at 0 (top, slice 6: 146 cycles against
   the bound of 103) and `lower_old_valid` stuck at 1 (top, slice 0: 144
   against 106).
 - ``deadlines_without_earliest``: a row whose three armed deadlines have no
