@@ -167,3 +167,15 @@ check-idle-miter-top:
 $(eval $(call check_selftest,check-idle-miter-top,IDLE_MITER_DIR=$(CHECK_DIR)/idle_miter_top_bad \
 	IDLE_MITER_OVERRIDE=tests/cases/idle_miter_top/tmr_expiry_merge.v,scripts/check_idle_miter_top.sh, \
 	"FAIL: gated-versus-free miter of the top"))
+
+# The ECO top against the frozen top. Sign-off's frozen check refuses a
+# start that is the final layout, which the ECO top's database is when the
+# late change leaves the top unchanged, so this comparison stands in.
+CHECK_ECO_TOP_ODB ?= build/wabash_tmr_eco/final.odb
+.PHONY: check-eco-top-frozen check-eco-top-frozen-selftest
+check-eco-top-frozen:
+	scripts/check_eco_top_frozen.sh $(CHECK_TOP_ODB) $(CHECK_ECO_TOP_ODB)
+
+# The routed top before its threshold-voltage ECO is the bad input
+$(eval $(call check_selftest,check-eco-top-frozen,,scripts/check_eco_top_frozen.sh $(CHECK_TOP_ODB) build/wabash_tmr/route.odb, \
+	"FAIL: build/wabash_tmr/route.odb differs from"))

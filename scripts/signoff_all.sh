@@ -32,6 +32,7 @@ checks=(
     check-idle-power:idle_power
     check-idle-miter:
     check-idle-miter-top:
+    check-eco-top-frozen:
 )
 
 # Write a step's verdict line to the summary
