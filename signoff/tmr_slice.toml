@@ -14,6 +14,28 @@ sdc = ["constraints/tmr_slice.sdc", "constraints/tmr_slice_scan.sdc"]
 name = "shift"
 sdc = ["constraints/tmr_slice.sdc", "constraints/tmr_slice_scan.sdc"]
 
+# The gate-watch bench: the design's bench with a model of the kit's gate
+# cell that notes each edge a gate passes, so that the idle run holds the
+# slices' root gates and the top's edge-unit gates to the times at which the
+# specification has them closed. The design's own bench may not look inside
+# the design, so only this one sees the gates, and it does not count at a
+# release.
+[[extra_bench]]
+top = "wabash_tmr_tb"
+files = ["rtl/tmr_config.v",
+         "rtl/tmr_event_ingress.v",
+         "rtl/tmr_event_steer.v",
+         "rtl/tmr_expiry_buffer.v",
+         "rtl/tmr_expiry_egress.v",
+         "rtl/tmr_expiry_merge.v",
+         "rtl/tmr_spine_station.v",
+         "rtl/tmr_ts_broadcast.v",
+         "rtl/wabash_tmr.v",
+         "tb/tmr_ref_model.sv",
+         "tb/wabash_tmr_tb.sv",
+         "tb/gate_watch.sv"]
+plusargs = ["+test=idle"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

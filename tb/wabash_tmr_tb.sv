@@ -2,6 +2,22 @@
 
 `timescale 1ns/1ps
 
+// Edges passed by the clock gates. Only the gate-watch bench fills it: its
+// model of the kit's gate cell enrols each gate by its instance path and
+// notes the time of every edge the gate lets through.
+package tmr_gate_pkg;
+
+  string gate_name [$];
+  realtime gate_open [$];
+
+  function automatic int enrol(string path);
+    gate_name.push_back(path);
+    gate_open.push_back(-1.0);
+    return gate_name.size() - 1;
+  endfunction
+
+endpackage
+
 module wabash_tmr_tb;
 
   import tmr_ref_pkg::*;
@@ -129,6 +145,17 @@ module wabash_tmr_tb;
   // now_s and cycle of the last expiry word of each connection
   logic [21:0] last_now_s [CONNS];
   int unsigned last_word [CONNS];
+
+  // gate watch: the slices' root gates, then the top's edge-unit gates
+  localparam int ROOT_GATES = 8;
+  localparam int WATCHED_GATES = ROOT_GATES + 7;
+  string watched_gate [WATCHED_GATES];
+  int watched_index [WATCHED_GATES];
+  bit gates_watched;
+  bit gate_check_on;
+  realtime gate_check_start;
+  realtime tick_time;
+  int unsigned tick_open_worst;
 
   // ------------------------------------------------------------------
   // Word builders
@@ -442,6 +469,7 @@ module wabash_tmr_tb;
         ts_cur = ts_cur + 32'($urandom_range(1, ts_step_max));
       end
     end
+    if (ts_cur != ts_value) tick_time = $realtime;
     ts_value <= ts_cur;
     rst_n <= rst_next;
     exp0_ready <= ($urandom_range(0, 99) < ready_pct[0]);
@@ -452,6 +480,7 @@ module wabash_tmr_tb;
   endtask
 
   always @(posedge clk) begin
+    if (gate_check_on) check_gates();
     step();
     ->cycle_done;
   end
@@ -860,6 +889,7 @@ module wabash_tmr_tb;
     logic [31:0] previous;
     logic [31:0] base_ts;
     int unsigned count_before [CONNS];
+    realtime ticking;
     watchdog = 60000;
     start();
     use_registers(10, 5000, 600, 12, 40, 1000, 900);
@@ -911,12 +941,21 @@ module wabash_tmr_tb;
     words = expiry_words[0] + expiry_words[1];
     $display("cycle %0d: idle, no events, timestamp still", cycle);
     $display("FIGURE idle_start_ns %0.1f", real'($realtime));
+    // Hold every watched gate closed from here. The last word was taken 300
+    // cycles ago, more than any unit needs to go idle after it: 7 cycles to
+    // the slice input, a full FIFO of one connection's words at one every 6
+    // cycles (96), 10 from issue to the drain of the write buffer, 2 to the
+    // lowering, and BUCKETS + 3 for the sweep, so 182 at BUCKETS = 64. The
+    // lane credits are back 12 cycles after the last entry leaves.
+    start_gate_check();
     tick(5000);
     $display("cycle %0d: idle, timestamp moving short of every deadline", cycle);
+    ticking = $realtime;
     ts_period = 50;
     tick(5000);
     ts_period = 0;
     $display("FIGURE idle_end_ns %0.1f", real'($realtime));
+    end_gate_check(ticking);
     if (expiry_words[0] + expiry_words[1] != words)
       fail($sformatf("%0d expiry words while no deadline was due", expiry_words[0] + expiry_words[1] - words));
     // Every connection comes due at once
@@ -1748,6 +1787,95 @@ module wabash_tmr_tb;
   function automatic int unsigned tick_word_bound(int slice);
     return 106 - slice / 2;
   endfunction
+
+  // Last edge that a slice's root gate may pass after a tick, in cycles
+  // from the first cycle in which the top's ts_value holds it. ts_pin takes
+  // the tick 4 cycles later and opens the gate, now_s takes it at the 5th
+  // edge (Expiry delay), and the slice then runs BUCKETS + 3 cycles: a pass
+  // of the sweep with its extra compare, and the cycle in which the compare
+  // stage empties (Sweep wait, Idle power). That is 5 + 16 + 3 = 24 as built.
+  localparam int unsigned TICK_GATE_BOUND = 24;
+
+  // Pick out the watched gates among those that enrolled. The design's own
+  // bench has none, and then the gate checks do not run.
+  task automatic find_gates();
+    int found;
+    for (int s = 0; s < ROOT_GATES; s++)
+      watched_gate[s] = $sformatf("gen_slice[%0d].slice.root_gate", s);
+    watched_gate[8] = "ingress0.ingress_gate";
+    watched_gate[9] = "ingress1.ingress_gate";
+    watched_gate[10] = "steer.steer_gate";
+    watched_gate[11] = "config_registers.config_gate";
+    watched_gate[12] = "merge.merge_gate";
+    watched_gate[13] = "egress0.egress_gate";
+    watched_gate[14] = "egress1.egress_gate";
+    found = 0;
+    foreach (watched_gate[g]) begin
+      watched_index[g] = -1;
+      foreach (tmr_gate_pkg::gate_name[i])
+        if (tmr_gate_pkg::gate_name[i] == {"wabash_tmr_tb.dut.", watched_gate[g], ".icg"}) watched_index[g] = i;
+      if (watched_index[g] >= 0) found++;
+    end
+    gates_watched = (found != 0);
+    if (!gates_watched) begin
+      $display("cycle %0d: no gate reports in this build, so the gate-close checks do not run", cycle);
+      return;
+    end
+    foreach (watched_gate[g])
+      if (watched_index[g] < 0) fail($sformatf("bench error: gate %s did not enrol", watched_gate[g]));
+    $display("cycle %0d: watching %0d of %0d enrolled gates", cycle, found, tmr_gate_pkg::gate_name.size());
+  endtask
+
+  // Fail on an edge that a watched gate passed after its limit: the start
+  // of the check for the edge-unit gates, which no tick opens, and for a
+  // root gate the later of that and the last tick's bound
+  task automatic check_gates();
+    realtime opened;
+    realtime limit;
+    int unsigned after_tick;
+    foreach (watched_index[g]) begin
+      opened = tmr_gate_pkg::gate_open[watched_index[g]];
+      limit = gate_check_start;
+      if (g < ROOT_GATES && tick_time > gate_check_start - real'(TICK_GATE_BOUND) * period_ns) begin
+        if (opened > tick_time) begin
+          after_tick = int'((opened - tick_time) / period_ns);
+          if (after_tick > tick_open_worst) tick_open_worst = after_tick;
+        end
+        if (tick_time + real'(TICK_GATE_BOUND) * period_ns > limit) limit = tick_time + real'(TICK_GATE_BOUND) * period_ns;
+      end
+      if (opened > limit + period_ns / 2.0) begin
+        if (g < ROOT_GATES && limit > gate_check_start)
+          fail($sformatf("%s passed an edge %0d cycles after a tick, bound %0d", watched_gate[g],
+                         int'((opened - tick_time) / period_ns), TICK_GATE_BOUND));
+        else
+          fail($sformatf("%s passed an edge %0d cycles into an idle spell that it should spend closed", watched_gate[g],
+                         int'((opened - gate_check_start) / period_ns)));
+      end
+    end
+  endtask
+
+  // Hold the watched gates closed from now on, root gates aside for the
+  // bound after each tick
+  task automatic start_gate_check();
+    find_gates();
+    if (!gates_watched) return;
+    gate_check_start = $realtime;
+    tick_open_worst = 0;
+    gate_check_on = 1;
+  endtask
+
+  // Stop the check, and make sure that each root gate opened for the ticks
+  // since ticking began, so that a watch that sees no edge cannot pass
+  task automatic end_gate_check(realtime ticking);
+    if (!gate_check_on) return;
+    gate_check_on = 0;
+    for (int g = 0; g < ROOT_GATES; g++)
+      if (tmr_gate_pkg::gate_open[watched_index[g]] <= ticking)
+        fail($sformatf("bench error: %s passed no edge while the timestamp moved", watched_gate[g]));
+    $display("cycle %0d: root gates closed at most %0d cycles after each tick (bound %0d), edge-unit gates closed throughout",
+             cycle, tick_open_worst, TICK_GATE_BOUND);
+    $display("FIGURE root_gate_open_after_tick_cycles %0d", tick_open_worst);
+  endtask
 
   int unsigned marked [CONNS];
   int unsigned await_worst;
@@ -3246,6 +3374,9 @@ module wabash_tmr_tb;
     accept_cycle[1] = 0;
     resets_seen = 0;
     lost_check_on = 0;
+    gates_watched = 0;
+    gate_check_on = 0;
+    tick_time = 0.0;
     for (int s = 0; s < 8; s++) begin
       slice_words[s] = 0;
       age_min[s] = '1;
