@@ -126,21 +126,26 @@ Each item below is either a row in `signoff/pending` or a known gap.
   that no marker names a changed net; sign-off judges the whole layout. The
   cause of the 353 markers was not found (runs, slice-11 and slice-15).
 - **Mutant survivors.** The sign-off mutant check passes at both levels
-  (slice 29 of 30 and 17 of 20, top 29 of 30 and 17 of 20, with the
-  directed cases at the end of the `cases` run). The survivors left are
-  listed with the reason that no case catches them. Busy terms of the
-  clock-gate enables stuck at 1 (slice `ingress.busy`; top `update.busy`
-  twice and `ingress.busy`) keep a gate open and change no port, which the
-  gated-against-free miters show. `!clear_active` stuck at 1 in the
-  arbiter's drain enable and in the sweep pointer changes nothing, since
-  every write buffer is empty during the clear after reset and the clear
-  lasts 256 cycles, a whole number of sweep passes. `rearm_issued` in the
-  sweep's busy term is redundant with the arbiter's issue and rearm terms.
-  The arbiter's urgent-scan rule stuck open delays an expiry word by a few
-  cycles under a one-bank flood with rearms queued, which no bound in the
-  bench is tight enough to see. One control mutant (`ts_now[0]` stuck at 0
-  in the sweep's `now_change`) is caught by a single trial of the
-  gate-close case, so a change earlier in the `cases` run may lose it.
+  (slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20). The busy terms of a slice's
+  root-gate enable stuck at 1 keep the gate open and change no port, so
+  only the gate-watch bench catches them: an extra bench that models the
+  kit's gate cell so that the `idle` run can hold every root gate and the
+  top's edge-unit gates closed while the design is idle
+  (runs, mutant run 2). An extra bench does not count at a
+  release, where the design's own bench alone gives 29 of 30 and 17 of 20
+  at both levels. The survivors left are listed with the reason that no
+  case catches them. `!clear_active` stuck at 1 in a bank's drain enable
+  or in the sweep pointer's enable changes nothing, since every write
+  buffer is empty during the clear after reset and the clear lasts 256
+  cycles, a whole number of sweep passes, in which no compare reads the
+  pointer. `rearm_issued` stuck at 0 in the sweep's busy term changes
+  nothing, since the arbiter's `issue_valid` is set in every cycle in
+  which it is. The urgent-scan rule stuck open for rearm operations moves
+  an expiry word by a cycle or so only when a rearm has been held back
+  until a scan read of its bank turned urgent, which no bound of the
+  specification is tight enough to see. The `ts_now[0]` mutant in
+  `now_change` is caught by the gate-watch bench at every odd tick, and by
+  the design's own bench still only in one trial of `words_at_gate_close`.
 - **Coverage of the model counterexamples.** The bench replays each Murphi
   counterexample, but the scan-forwarding replay never reaches its
   condition in this RTL, and no replay was run against RTL with its fix
@@ -156,7 +161,7 @@ Each item below is either a row in `signoff/pending` or a known gap.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | The RTL, one module per file |
-| `tb/` | The top-level testbench, its reference model, and the project's models of the SRAM macro and clock gate cell |
+| `tb/` | The top-level testbench, its reference model, the gate-watch bench's model of the clock gate cell, and the project's models of the SRAM macro and clock gate cell |
 | `model/` | The Murphi models of the timer protocol and the slice pipeline |
 | `constraints/` | SDC for each level, with scan ports in a second file |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
