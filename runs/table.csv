@@ -30,3 +30,5 @@ top-15,0d5a0c9,wabash_tmr,route,-7.7,-7.7,-11.3,0,0,,"floorplanned on slice run 
 top-15s,908f6b8,wabash_tmr,signoff,2.5,0,1.2,0,0,4651,"whole sign-off on slice run 14: SIGNOFF PASS, 29 passed; hold FF and TT +1.2 ps; port skew 48.7 ps (FF); IR 1.00 / 1.16%; 129.75 mW; 502,390 um of wire; no routing fault"
 slice-15,9a5585b,tmr_slice,eco-signoff,,,,0,0,,"zero-echo ECO on slice run 14's routed database: 2 new cells, 1 spare, 4 removed, equivalence pass, 72 nets rerouted in two router passes, no marker on a changed net; SIGNOFF PASS, 29 passed"
 top-16,c6d9434,wabash_tmr,eco-signoff,2.5,0,1.1,0,,,"top run 15 with slice run 15's views: LEF identical, 0 swaps; SIGNOFF FAIL (crossings, frozen, goals; 27 passed); detail lost with the machine; crossings lacked the scan_in static entry"
+release-02,e0d05ee,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff from a clean checkout, branches side by side; slice build 83 min and SIGNOFF PASS (29 passed), repeating slice run 14; signoff --release on the slice: SIGNOFF PASS; ECO slice SIGNOFF PASS (30 passed, +47.5 / +0.85 ps); machine stopped in the own checks, logs lost"
+release-02,e0d05ee,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 55 min, SIGNOFF PASS (30 passed, 129.75 mW), repeating top run 15; ECO top byte for byte the frozen top, SIGNOFF FAIL on frozen (start is the final layout) and goals (not measured); flat timing of both builds pass"
