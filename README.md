@@ -21,13 +21,18 @@ was reviewed as the plan was (design review, rows 43 to 50), and both levels
 were laid out again from it.
 
 Both levels of the clock-gated design pass their whole sign-off runs in both
-modes: the slice (`SIGNOFF PASS`, 28 checks, slice run 14) and the top built
-on that slice's routed views (`SIGNOFF PASS`, 29 checks with the levels
-check, top run 15). Flat timing of both levels passes in func and shift mode
-at SS and FF, and the project's own checks pass on the final databases
-(idle power: see the table). The design is signed off at both levels as
-built in the main build. `make signoff` has not yet been run from a clean
-checkout in one go, and release 1.0 has not been made.
+modes: the slice (`SIGNOFF PASS`, slice run 14) and the top built on that
+slice's routed views (`SIGNOFF PASS`, with the levels check, top run 15).
+Flat timing of both levels passes in func and shift mode at SS and FF, and
+the project's own checks pass on the final databases (idle power: see the
+table). `make signoff` from a clean checkout (release run 2, commit
+e0d05ee) rebuilt both levels and repeated these figures exactly, with
+`SIGNOFF PASS` at both levels and on the ECO slice, but the machine stopped
+during its own checks, so no run has yet gone through `make signoff` in one
+go. A third run (commit 15ca16e), on a machine where each step took about twice as long, was
+stopped with the working session (release run 3). Release 1.0 has not been
+made, and there is no `v1.0` tag: the ECO top cannot pass sign-off's frozen
+check (Open items).
 
 The late change (an echo of zero takes Karn's path, specification ECO E1)
 is a patch in `eco/` with its bench and sign-off configurations. Its
@@ -39,8 +44,8 @@ figure.
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/table.csv` the commit of each run (the records in
-`runs/`, and `runs/signoff.csv` for the sign-off runs). Figures that rest on
+Each figure names the run that made it and its commit. `runs/table.csv` lists every run, the records are in `runs/`, and
+`runs/signoff.csv` holds the sign-off figures that the record check compares. Figures that rest on
 the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 
 | Target | Required | Measured | Run |
@@ -48,19 +53,20 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Events per cycle, uniform random connections | at least 1.98 | 2.00 | sign-off bench, `+test=workload` |
 | Slice rate, random banks / one bank / one connection | 1 / 0.5 / 1/6 | 1.00 / 0.50 / 0.167 | sign-off bench, slice runs |
 | Expiry delay, lone timer and tick while the sweep waits | specification, "Expiry delay": 106 cycles less one a pair | 93 (lone), 104 / 104 / 104 / 103 by pair | bench `+test=idle`, `+test=cases`, default seed |
-| Mutants caught, slice / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 16 | slice-14 / top-15 sign-off |
-| Line and branch coverage, slice / top | 90% | 99.8% and 99.2% / 99.9% and 99.5% | slice-14 / top-15 sign-off |
-| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | slice-14 / top-15 sign-off |
-| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps / +1.2 ps | slice-14 / top-15 sign-off |
-| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | slice-14 / top-15 sign-off |
-| Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.65% / 1.16% (VSS; VDD 1.00%), so 1.81% in all | slice-14 / top-15 |
-| DRC and LVS, slice / top | no class beyond a stock block's | clean / clean (DRC on 395 sampled windows of the top) | slice-14 / top-15 |
-| Power with the workload, top with slices | estimate | 129.75 mW (32 SRAMs at 1.8 mW each) | top-15 sign-off |
-| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS), hold +1.2 ps at the top and +9.6 ps inside the slices (FF) | `make flat-timing` on slice-14 and top-15, runs/flat-timing.rst |
-| Channels between slices | at most 10 um | 5.13 um | top-01 |
-| Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on slice-14's and top-15's final databases, runs/own-checks.rst |
+| Mutants caught, slice / top | 26 of 30 and 14 of 20 | 29 and 18 / 30 and 19 (design bench alone: 29 and 17 at both) | mutant run 2 (commit 4e77643), runs/mutants-02-gate-close.rst |
+| Line and branch coverage, slice / top | 90% | 99.8% and 99.2% / 99.9% and 99.5% | slice-14 (701e735) / top-15s (908f6b8) sign-off |
+| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
+| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps / +1.2 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
+| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
+| Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.65% / 1.16% (VSS; VDD 1.00%), so 1.81% in all | slice-14 (701e735) / top-15s (908f6b8) |
+| DRC and LVS, slice / top | no class beyond a stock block's | clean / clean (DRC on 395 sampled windows of the top) | slice-14 (701e735) / top-15s (908f6b8) |
+| Power with the workload, top with slices | estimate | 129.75 mW (32 SRAMs at 1.8 mW each) | top-15s (908f6b8) sign-off |
+| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS), hold +1.2 ps at the top and +9.6 ps inside the slices (FF) | `make flat-timing` on slice-14 (701e735) and top-15s (908f6b8), runs/flat-timing.rst |
+| Channels between slices | at most 10 um | 5.13 um | top-01 (09ecb09) |
+| Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
-| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF FAIL (crossings, frozen, goals; 27 passed) | slice-15 / top-16 sign-off (commit c6d9434), runs/top-16-eco-layout.rst |
+| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
+| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks | release run 2 (commit e0d05ee) |
 
 ## Using the repository
 
@@ -86,30 +92,35 @@ needs `python3-docutils`.
 | `make model` | The two Murphi models (about eight minutes) |
 
 Stages rerun only when the content of their inputs changes. The build
-folder `build/` is not committed. A whole `make signoff` has not been timed
-in one go; from the stage times recorded in `runs/`, it takes about six
-hours on 6 to 8 threads, most of it in the two detailed routes, the ECO
-round and the sign-off runs.
+folder `build/` is not committed. `make signoff` runs the top's build beside the slice's sign-off and the late
+change, and has not yet finished in one go. In release run 2 its steps up to
+the own checks took about four hours on 8 threads. In release run 3 the
+same steps took about twice as long on a slower machine: the slice's build
+167 minutes against 83, its sign-off 24 against 12 and the late change's
+bench 47 against 24.
 
 ## Open items
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **`make signoff` from a clean checkout, and release 1.0.** Both levels
-  were rebuilt through their make targets in the main build: the slice in
-  runs 13 and 14 (run 14 routed again from run 13's tree), the top in run
-  15 from its floorplan. `make signoff` has not run in one go from a clean
-  checkout with `build/` empty, `signoff run --release` has not been run on
-  any level, and no `v1.0` tag exists. One clean-checkout run of `make
-  signoff` at commit 7d90acc was stopped in the slice's detailed routing,
-  after the first three router passes had repeated slice run 14's counts
-  (runs/release-01-clean-checkout.rst).
-- **The ECO top's sign-off.** Top run 16 failed on crossings, frozen and
-  goals. The crossings failure came from a missing static entry for the
-  chain inputs in the ECO top's configuration, now added; the detail of
-  the frozen and goals failures was lost with the machine that held the
-  build, and the ECO stage as written swaps no cell when none is needed
-  (runs/top-16-eco-layout.rst). Both are judged again in the next run.
+- **`make signoff` in one go, and release 1.0.** Release run 2 (commit
+  e0d05ee) built both levels and the late change from a clean checkout and
+  signed off the slice, the top and the ECO slice, and `signoff run
+  --release` passed on its slice. The machine stopped during the idle-power
+  check, so the rest of the own checks, the hand-off package and the other
+  `--release` runs were not run in that go. Release run 3 (commit 15ca16e)
+  was stopped with the working session on a slower machine
+  (runs/release-03-clean-checkout.rst). No `v1.0` tag exists.
+- **The ECO top's frozen check (`signoff/pending`, tool).** The late change
+  lies inside the slice, whose abstract is unchanged, and the top's timing
+  ECO swaps no cell, so the ECO top's database is byte for byte the frozen
+  top's. Sign-off's frozen check then stops with "frozen.start is the final
+  layout itself" and measures none of the three frozen goals. Signoff 1.6d
+  gives the same error for a byte-for-byte copy of the slice's final
+  database at another path. `make check-eco-top-frozen` stands in: it
+  compares the two top databases and fails on the routed top before its
+  ECO. The ECO top passes every other check (release run 2), and cannot
+  pass `--release` while these rows stand.
 - **Thin margins at the top.** Setup at SS is +2.5 ps and hold at FF and TT
   +1.2 ps (top run 15). The clock arrivals after detailed routing differ
   from those on the global routes by up to 39 ps between far branches, and
