@@ -32,3 +32,5 @@ slice-15,9a5585b,tmr_slice,eco-signoff,,,,0,0,,"zero-echo ECO on slice run 14's 
 top-16,c6d9434,wabash_tmr,eco-signoff,2.5,0,1.1,0,,,"top run 15 with slice run 15's views: LEF identical, 0 swaps; SIGNOFF FAIL (crossings, frozen, goals; 27 passed); detail lost with the machine; crossings lacked the scan_in static entry"
 release-02,e0d05ee,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff from a clean checkout, branches side by side; slice build 83 min and SIGNOFF PASS (29 passed), repeating slice run 14; signoff --release on the slice: SIGNOFF PASS; ECO slice SIGNOFF PASS (30 passed, +47.5 / +0.85 ps); machine stopped in the own checks, logs lost"
 release-02,e0d05ee,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 55 min, SIGNOFF PASS (30 passed, 129.75 mW), repeating top run 15; ECO top byte for byte the frozen top, SIGNOFF FAIL on frozen (start is the final layout) and goals (not measured); flat timing of both builds pass"
+release-03,15ca16e,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff from a clean checkout on a machine about half as fast: slice build 167 min, SIGNOFF PASS (29 passed), --release SIGNOFF PASS; ECO slice SIGNOFF PASS (30 passed, +47.5 / +0.85 ps); all figures repeat release run 2; stopped with the session in the ECO top's sign-off"
+release-03,15ca16e,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 119 min with the same 23 clock-cell swaps, SIGNOFF PASS (30 passed, 129.75 mW, 502,385 um); ECO top byte for byte the frozen top, frozen check still refused by signoff 1.6d"

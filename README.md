@@ -29,8 +29,10 @@ table). `make signoff` from a clean checkout (release run 2, commit
 e0d05ee) rebuilt both levels and repeated these figures exactly, with
 `SIGNOFF PASS` at both levels and on the ECO slice, but the machine stopped
 during its own checks, so no run has yet gone through `make signoff` in one
-go. A third run (commit 15ca16e), on a machine where each step took about twice as long, was
-stopped with the working session (release run 3). Release 1.0 has not been
+go. A third run (commit 15ca16e), on a machine where each step took about twice
+as long, repeated them again, with `SIGNOFF PASS` on the slice (also with
+`--release`), the top and the ECO slice, and was stopped with the working
+session in the ECO top's sign-off (release run 3). Release 1.0 has not been
 made, and there is no `v1.0` tag: the ECO top cannot pass sign-off's frozen
 check (Open items).
 
@@ -66,7 +68,7 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
-| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks | release run 2 (commit e0d05ee) |
+| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) |
 
 ## Using the repository
 
@@ -108,9 +110,10 @@ Each item below is either a row in `signoff/pending` or a known gap.
   signed off the slice, the top and the ECO slice, and `signoff run
   --release` passed on its slice. The machine stopped during the idle-power
   check, so the rest of the own checks, the hand-off package and the other
-  `--release` runs were not run in that go. Release run 3 (commit 15ca16e)
-  was stopped with the working session on a slower machine
-  (runs/release-03-clean-checkout.rst). No `v1.0` tag exists.
+  `--release` runs were not run in that go. Release run 3 (commit 15ca16e),
+  on a slower machine, signed off the slice (also with `--release`), the
+  top and the ECO slice again and was stopped with the working session in
+  the ECO top's sign-off (runs/release-03-clean-checkout.rst). No `v1.0` tag exists.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
   lies inside the slice, whose abstract is unchanged, and the top's timing
   ECO swaps no cell, so the ECO top's database is byte for byte the frozen
