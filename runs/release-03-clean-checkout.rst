@@ -28,8 +28,10 @@ top-signoff        36 min    68 min    SIGNOFF PASS, 30 passed: setup +2.5 ps, h
 =================  ========  ========  =================================================
 
 The slice's detailed route took 20 minutes for its first pass and 28 for its
-second, with the router at about seven cores' worth of processor time, so
-the slower steps come from the machine and not from the run sharing it.
+second, with the router at about seven cores' worth of processor time. A
+mutant run and a CI run shared the machine during part of the slice's
+route, but steps that ran alone were as slow, so most of the slowdown comes
+from the machine.
 
 ``signoff run signoff/tmr_slice.toml --release --out
 build/signoff/rel_tmr_slice -j 3`` on this run's slice, started beside the
