@@ -127,35 +127,70 @@ if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
 fi
 echo "signoff_all: $(date '+%F %T'), commit $commit, THREADS=$threads" | tee "$summary"
 
+# Steps that wait for another branch wait for its flag file
+flags=build/signoff/flags
+rm -rf "$flags"
+mkdir -p "$flags"
+raise() {
+    touch "$flags/$1"
+}
+await() {
+    while [ ! -f "$flags/$1" ]; do sleep 20; done
+}
+
+# The late change's bench reads only the sources, so it runs beside the
+# slice's build, on its own four threads
+(
+    build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
+    raise eco-bench
+) &
+bench_branch=$!
+
 # Build the slice's final database, GDS and views
 slice_targets="slice-final slice-final-views"
 build_step slice-build $make_command --no-print-directory $slice_targets THREADS="$threads"
 
-# Two branches side by side: the top's build and sign-off, which take the
-# top's own thread count (six at eight or more), and the slice's sign-off,
-# the late change's bench, its slice layout and that layout's sign-off at the
-# slice's count. Both read the slice built above. The top's sign-off reads
-# the slice's sign-off report, so it waits for that run to end.
-slice_done=build/signoff/slice_branch.done
-rm -f "$slice_done"
+# Four branches side by side, each step waiting only for what it reads:
+# - the top's build, which takes the top's own thread count (six at eight or
+#   more), and its sign-off, which reads the slice's sign-off report;
+# - the slice's sign-off, then the late change's slice layout (after its
+#   bench) and that layout's sign-off;
+# - the late change's top, built from the frozen top and the ECO slice's
+#   views, and its sign-off, which reads the ECO slice's report;
+# - the own checks, which read the final databases and the slice's views,
+#   once the top is built, and the one on the ECO top once it is built.
+# Flat timing of each pair of levels follows both of its sign-off runs.
 (
     build_step top-build $make_command --no-print-directory top-final THREADS="$threads"
-    while [ ! -f "$slice_done" ]; do sleep 20; done
+    raise top-build
+    await slice-signoff
     signoff_step top-signoff signoff run signoff/wabash_tmr.toml --out build/signoff/wabash_tmr -j "$threads"
+    raise top-signoff
 ) &
 top_branch=$!
 (
     signoff_step slice-signoff signoff run signoff/tmr_slice.toml --out build/signoff/tmr_slice -j "$threads"
-    touch "$slice_done"
-    build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
+    raise slice-signoff
+    await eco-bench
     build_step eco-slice-build $make_command --no-print-directory slice-eco THREADS="$threads"
+    raise eco-slice-build
     signoff_step eco-slice-signoff signoff run signoff/tmr_slice_eco.toml --out build/signoff/tmr_slice_eco -j "$threads"
+    raise eco-slice-signoff
 ) &
 slice_branch=$!
-wait $top_branch $slice_branch
+(
+    await top-build
+    await eco-slice-build
+    build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads"
+    raise eco-top-build
+    await eco-slice-signoff
+    signoff_step eco-top-signoff signoff run signoff/wabash_tmr_eco.toml --out build/signoff/wabash_tmr_eco -j "$threads"
+    raise eco-top-signoff
+) &
+eco_top_branch=$!
 
-# Time both frozen levels flat, beside the late change's top, built from the
-# frozen top and the ECO slice, and its sign-off; then time the ECO levels flat
+# Time a pair of levels flat, from the netlists and parasitics of their
+# sign-off runs
 flat() {
     local dir=$1
     shift
@@ -169,23 +204,27 @@ flat() {
         echo "$1" >> "$stepcount"
     fi
 }
-(slice_run=tmr_slice top_run=wabash_tmr flat build/flat flat-timing flat_timing) &
+(
+    await top-signoff
+    slice_run=tmr_slice top_run=wabash_tmr flat build/flat flat-timing flat_timing
+    await eco-top-signoff
+    slice_run=tmr_slice_eco top_run=wabash_tmr_eco flat build/flat_eco flat-timing-eco flat_timing_eco
+) &
 flat_branch=$!
-build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads"
-signoff_step eco-top-signoff signoff run signoff/wabash_tmr_eco.toml --out build/signoff/wabash_tmr_eco -j "$threads"
-wait $flat_branch
-slice_run=tmr_slice_eco top_run=wabash_tmr_eco flat build/flat_eco flat-timing-eco flat_timing_eco
 
 # Run the own checks on the final databases, then each on its bad input
+await top-build
 check_step check-databases "" $make_command --no-print-directory check-databases
 for entry in "${checks[@]}"; do
     target=${entry%%:*}
+    [ "$target" = check-eco-top-frozen ] && await eco-top-build
     check_step "$target" "${entry#*:}" $make_command --no-print-directory "$target" THREADS="$threads"
 done
 for entry in "${checks[@]}"; do
     target=${entry%%:*}-selftest
     check_step "$target" "" $make_command --no-print-directory "$target" THREADS="$threads"
 done
+wait $bench_branch $top_branch $slice_branch $eco_top_branch $flat_branch
 
 # Collect the hand-off package
 build_step handoff $make_command --no-print-directory handoff
