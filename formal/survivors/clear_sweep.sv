@@ -1,0 +1,127 @@
+// Sweep of one slice behind the arbiter's clear
+
+module survivor_clear_sweep #(
+  parameter BUCKETS = 16
+) (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+  input  wire [21:0]   ts_now,
+  input  wire          now_change,
+
+  // Arbiter, pipeline and banks
+  input  wire          scan_grant,
+  input  wire          rearm_issue,
+  input  wire [1023:0] buffer_data,
+  input  wire [511:0]  drained_data,
+  input  wire [7:0]    buffer_occupancy,
+  input  wire [63:0]   buffer_row,
+  input  wire [3:0]    buffer_drain,
+  input  wire          u5_write,
+  input  wire [1:0]    u5_bank,
+  input  wire [7:0]    u5_row,
+  input  wire          w_write,
+  input  wire [1:0]    w_bank,
+  input  wire [7:0]    w_row,
+  input  wire [127:0]  w_data,
+  input  wire [511:0]  sram_rd,
+
+  // Sweep
+  output wire          clear_active,
+  output wire          scan_request,
+  output wire          scan_urgent,
+  output wire [1:0]    scan_bank,
+  output wire [7:0]    scan_read_row,
+  output wire          rearm_valid,
+  output wire [1:0]    rearm_bank,
+  output wire [7:0]    rearm_row,
+  output wire          sweep_busy
+);
+
+  // Only the clear of the arbiter is used, so its other inputs are tied off
+  tmr_bank_arbiter arbiter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ts_now          (22'd0),
+    .window_valid    (4'd0),
+    .window_data     (256'd0),
+    .pop_shift       (),
+    .clear_active    (clear_active),
+    .clear_finish    (),
+    .rearm_valid     (1'b0),
+    .rearm_bank      (2'd0),
+    .rearm_row       (8'd0),
+    .rearm_issue     (),
+    .expiry_space    (1'b0),
+    .scan_request    (1'b0),
+    .scan_urgent     (1'b0),
+    .scan_bank       (2'd0),
+    .scan_grant      (),
+    .scan_read_row   (8'd0),
+    .stage_valid     (6'd0),
+    .stage_key       (40'd0),
+    .u5_write        (1'b0),
+    .u5_bank         (2'd0),
+    .w_write         (1'b0),
+    .w_bank          (2'd0),
+    .w_row           (8'd0),
+    .w_data          (128'd0),
+    .issue_valid     (),
+    .issue_kind      (),
+    .issue_flags     (),
+    .issue_bank      (),
+    .issue_row       (),
+    .issue_sample    (),
+    .issue_echo_zero (),
+    .issue_now       (),
+    .config_write    (),
+    .config_address  (),
+    .config_data     (),
+    .sram_ce         (),
+    .sram_we         (),
+    .sram_addr       (),
+    .sram_wd         (),
+    .buffer_data     (),
+    .drained_data    (),
+    .buffer_occupancy(),
+    .buffer_row      (),
+    .buffer_drain    (),
+    .busy            ()
+  );
+
+  tmr_sweep #(
+    .BUCKETS(BUCKETS)
+  ) sweep (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ts_now          (ts_now),
+    .now_change      (now_change),
+    .clear_active    (clear_active),
+    .w_write         (w_write),
+    .w_bank          (w_bank),
+    .w_row           (w_row),
+    .w_data          (w_data),
+    .sram_rd         (sram_rd),
+    .buffer_data     (buffer_data),
+    .drained_data    (drained_data),
+    .u5_write        (u5_write),
+    .u5_bank         (u5_bank),
+    .u5_row          (u5_row),
+    .buffer_occupancy(buffer_occupancy),
+    .buffer_row      (buffer_row),
+    .buffer_drain    (buffer_drain),
+    .scan_request    (scan_request),
+    .scan_urgent     (scan_urgent),
+    .scan_bank       (scan_bank),
+    .scan_grant      (scan_grant),
+    .scan_read_row   (scan_read_row),
+    .rearm_valid     (rearm_valid),
+    .rearm_bank      (rearm_bank),
+    .rearm_row       (rearm_row),
+    .rearm_issue     (rearm_issue),
+    .busy            (sweep_busy)
+  );
+
+endmodule
