@@ -25,7 +25,8 @@ for build in $builds; do
 done
 
 # Build one bench, keeping it while its sources stand. The C++ is compiled
-# without optimization, which builds four times faster, and the runs are short.
+# without optimization, since one default build took over 9 minutes here
+# and the runs are short.
 build_bench() {
   local build=$1
   local sources="$out/$build/src/*.v tb/models/*.v tb/tmr_ref_model.sv tb/wabash_tmr_tb.sv"
