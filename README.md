@@ -92,6 +92,7 @@ needs `python3-docutils`.
 | `make eco-layout` | The late change's layouts: `make slice-eco` (the edit, its proof, the changed nets routed, fill, GDS and views in `build/tmr_slice_eco`) and `make top-eco-layout` (the frozen top on the ECO slice's views, in `build/wabash_tmr_eco`) |
 | `make handoff` | The hand-off package under `build/handoff/`: GDS, the slice's LEF and Liberty, netlists, SPEF, SDC by mode, with a manifest |
 | `make model` | The two Murphi models (about eight minutes) |
+| `make survivor-proofs` | Equivalence proofs of three mutant survivors and the bench measurement of the fourth, each beside a bad input (about 22 minutes) |
 
 Stages rerun only when the content of their inputs changes. The build
 folder `build/` is not committed. `make signoff` runs the top's build beside the slice's sign-off and the late
@@ -147,17 +148,16 @@ Each item below is either a row in `signoff/pending` or a known gap.
   top's edge-unit gates closed while the design is idle
   (runs, mutant run 2). An extra bench does not count at a
   release, where the design's own bench alone gives 29 of 30 and 17 of 20
-  at both levels. The survivors left are listed with the reason that no
-  case catches them. `!clear_active` stuck at 1 in a bank's drain enable
-  or in the sweep pointer's enable changes nothing, since every write
-  buffer is empty during the clear after reset and the clear lasts 256
-  cycles, a whole number of sweep passes, in which no compare reads the
-  pointer. `rearm_issued` stuck at 0 in the sweep's busy term changes
-  nothing, since the arbiter's `issue_valid` is set in every cycle in
-  which it is. The urgent-scan rule stuck open for rearm operations moves
-  an expiry word by a cycle or so only when a rearm has been held back
-  until a scan read of its bank turned urgent, which no bound of the
-  specification is tight enough to see. The `ts_now[0]` mutant in
+  at both levels. Of the four survivors left, `make survivor-proofs`
+  proves three equivalent to the original from reset, each by a miter in
+  SBY with a bad input that it rejects (runs, mutant run 3):
+  `!clear_active` stuck at 1 in bank 2's drain enable, the same in the
+  sweep pointer's enable, and `rearm_issued` stuck at 0 in the sweep's busy
+  term. The fourth, the urgent-scan rule stuck open for rearm operations,
+  changes nothing in the specification's bank-flood case. With the expiry
+  path backed up it moves expiry words by hundreds of cycles either way but
+  loses none, and the specification bounds that case only as late but not
+  lost, so it stays a survivor. The `ts_now[0]` mutant in
   `now_change` is caught by the gate-watch bench at every odd tick, and by
   the design's own bench still only in one trial of `words_at_gate_close`.
 - **Coverage of the model counterexamples.** The bench replays each Murphi
