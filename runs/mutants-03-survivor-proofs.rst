@@ -66,8 +66,10 @@ Survivor 4 lets a rearm operation take its bank ahead of a scan read that
 has waited 64 cycles. In trials with the scheduler ready, a copy of the
 arbiter with a display line showed each rearm of a flooded bank issuing
 about eight cycles after its read, and the rearm queue empty whenever a
-read turned urgent, so the rule was not met. The new bench run
-``flood_rearms`` therefore takes the specification's bank-flood case first
+read turned urgent, so the rule was not met. A new bench run,
+``flood_rearms``, is added by ``formal/survivors/flood_rearms.patch`` to a
+copy of the bench under ``build/survivors``, so that the design's bench
+stays as it is. It takes the specification's bank-flood case first
 and then floods bank 3 of slice 2 while the bank's 48 due rows wait for an
 expiry path that is held back for 1,500 cycles and then takes words in 2%
 of cycles. The same copy showed the rule met five times in the 16 trials

@@ -3263,90 +3263,6 @@ module wabash_tmr_tb;
     finish_run();
   endtask
 
-  // ------------------------------------------------------------------
-  // Flooded bank beside waiting rearms
-
-  // Scans of a flooded bank while rearm operations wait for the expiry
-  // path. Bank 3 of slice 2 is flooded by closed rows from both streams as
-  // in bank_flood, and the bank's 48 rows of buckets 5 to 7 take delayed
-  // ACKs. The scheduler takes no word until the expiry path is full, then
-  // takes words in 2% of cycles, so that each rearm waits for room and is
-  // let go at a random phase of the next scan read's 64-cycle wait. Trials
-  // start at fixed cycles, so two builds see the same inputs until their
-  // words part.
-  localparam int FLOOD_TRIALS = 16;
-  localparam int FLOOD_HOLD = 1500;
-  localparam int FLOOD_WINDOW = 3600;
-
-  task automatic run_flood_rearms();
-    logic [12:0] due_rows [$];
-    logic [12:0] flood [$];
-    int unsigned worst;
-    int unsigned waited;
-    watchdog = 400000;
-    start();
-    lost_check_on = 1;
-    use_registers(5000, 20000, 5000, 6, 40, 5000, 100000);
-    set_ts(7000);
-
-    // Take the flood case of the specification first
-    $display("cycle %0d: delayed ACK due with its bank flooded by distinct rows", cycle);
-    flood_ack("bank_flood", conn_id(2, 3, 77), 1, 1300);
-
-    for (int row = 80; row < 128; row++) due_rows.push_back(conn_id(2, 3, row));
-    for (int i = 0; i < 64; i++) flood.push_back(conn_id(2, 3, 128 + 2 * i));
-    pool = due_rows;
-    open_pool(0);
-    sync();
-    model.lost_bound = 30000;
-    model.scan_cycles = 0;
-    worst = 0;
-
-    for (int trial = 0; trial < FLOOD_TRIALS; trial++) begin
-      // Arm the rows at a fixed cycle
-      while (cycle % 8192 != 0) tick();
-      mark_words(due_rows);
-      foreach (due_rows[i]) send(i % 2, due_segment(due_rows[i]));
-      tick(300);
-
-      // Flood the bank and hold the scheduler back, then let a few words through
-      pool = flood;
-      rotate_index = 0;
-      gen_mode[0] = GEN_ROTATE;
-      gen_mode[1] = GEN_ROTATE;
-      tick(100);
-      set_ts(ts_cur + 40);
-      for (waited = 0; waited < FLOOD_WINDOW; waited++) begin
-        ready_pct[0] = (waited >= FLOOD_HOLD) ? 2 : 0;
-        ready_pct[1] = ready_pct[0];
-        tick();
-      end
-      ready_pct[0] = 100;
-      ready_pct[1] = 100;
-      while (words_missing(due_rows) && waited < FLOOD_WINDOW + 3000) begin
-        tick();
-        waited++;
-      end
-      if (words_missing(due_rows)) fail(words_error(due_rows, FLOOD_WINDOW + 3000, "flood beside waiting rearms", waited));
-
-      // Report each word's delay after its deadline
-      gen_mode[0] = GEN_OFF;
-      gen_mode[1] = GEN_OFF;
-      foreach (due_rows[i]) begin
-        $display("DELAY trial %0d connection %0d cycles %0d", trial, due_rows[i], model.last_delay[due_rows[i]]);
-        if (model.last_delay[due_rows[i]] > worst) worst = model.last_delay[due_rows[i]];
-      end
-      $display("cycle %0d: trial %0d: %0d words, the last %0d cycles after the due tick", cycle, trial, due_rows.size(), waited);
-      wait_sent();
-    end
-
-    $display("FIGURE flood_rearms_delay_cycles %0d", worst);
-    model.lost_bound = 160;
-    model.scan_cycles = 100;
-    close_all(due_rows);
-    finish_run();
-  endtask
-
   // One clock-gating case on its own after reset, chosen with +only=NAME
   task automatic run_gating(string name);
     watchdog = 200000;
@@ -3499,7 +3415,6 @@ module wabash_tmr_tb;
       "bursts": run_bursts();
       "cases": run_cases();
       "random": run_random();
-      "flood_rearms": run_flood_rearms();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

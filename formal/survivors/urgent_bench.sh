@@ -13,6 +13,16 @@ note() {
   echo "urgent-bench: $(date +%H:%M:%S) $*"
 }
 
+# Add the flood_rearms run to a copy of the bench, leaving tb/ unchanged
+bench_dir=$out/tb
+rm -rf "$bench_dir"
+mkdir -p "$bench_dir"
+cp tb/wabash_tmr_tb.sv "$bench_dir/"
+if ! patch --fuzz=0 -s "$bench_dir/wabash_tmr_tb.sv" < formal/survivors/flood_rearms.patch; then
+  note "FAIL: the flood_rearms patch does not apply to tb/wabash_tmr_tb.sv"
+  exit 1
+fi
+
 # Write each build's sources
 for build in $builds; do
   source_dir=$out/$build/src
@@ -29,7 +39,7 @@ done
 # and the runs are short.
 build_bench() {
   local build=$1
-  local sources="$out/$build/src/*.v tb/models/*.v tb/tmr_ref_model.sv tb/wabash_tmr_tb.sv"
+  local sources="$out/$build/src/*.v tb/models/*.v tb/tmr_ref_model.sv $bench_dir/wabash_tmr_tb.sv"
   local stamp
   stamp=$(cat $sources | sha256sum)
   if [ -x "$out/$build/obj/Vwabash_tmr_tb" ] && [ "$stamp" = "$(cat "$out/$build/stamp" 2>/dev/null)" ]; then
