@@ -96,26 +96,26 @@ word, and when the bad input breaks the bound.
 ==========================  ====================================  =========
 Check                       Result                                Time
 ==========================  ====================================  =========
-Survivor 1 proof            proven                                227 s
-Survivor 1 bad input        counterexample                        47 s
-Survivor 2 proof            proven                                80 s
-Survivor 2 bad input        counterexample                        589 s
-Survivor 3 proof            proven                                23 s
-Survivor 3 bad input        counterexample                        24 s
-Survivor 4 on the bench     bound kept, no expiry lost            282 s
+Survivor 1 proof            proven                                272 s
+Survivor 1 bad input        counterexample                        70 s
+Survivor 2 proof            proven                                133 s
+Survivor 2 bad input        counterexample                        906 s
+Survivor 3 proof            proven                                34 s
+Survivor 3 bad input        counterexample                        39 s
+Survivor 4 on the bench     bound kept, no expiry lost            446 s
 Survivor 4 bad input        bound broken                          (same run)
 ==========================  ====================================  =========
 
 The times are from ``make survivor-proofs`` on a clean clone of commit
-0fd9dc3, with every solver and simulator at ``nice -n 19`` and at most two
+a51ebca, with every solver and simulator at ``nice -n 19`` and at most two
 at a time, beside a chip build. Survivor 4's time includes building its
-three benches. The whole target took 1,303 s and closed with::
+three benches. The whole target took 1,945 s and closed with::
 
-    survivors: summary after 1303 s
-      drain_enable: proven equivalent (227 s), bad input fails at step 1 (47 s)
-      sweep_pointer: proven equivalent (80 s), bad input fails at step 261 (589 s)
-      sweep_busy: proven equivalent (23 s), bad input fails at step 276 (24 s)
-      urgent_scan: bank flood within its bound, no expiry lost, bad input breaks the bound (282 s)
+    survivors: summary after 1945 s
+      drain_enable: proven equivalent (272 s), bad input fails at step 1 (70 s)
+      sweep_pointer: proven equivalent (133 s), bad input fails at step 261 (906 s)
+      sweep_busy: proven equivalent (34 s), bad input fails at step 276 (39 s)
+      urgent_scan: bank flood within its bound, no expiry lost, bad input breaks the bound (446 s)
     PASS: survivors 1 to 3 proven equivalent from reset, survivor 4 within the bank flood's bound, every bad input caught
 
 Several attempts failed first. PDR on a miter of the arbiter, the pipeline
@@ -134,7 +134,9 @@ Since the units' other inputs are free, each proof holds for any
 behaviour of the rest of the slice. Survivor 2 was found at the top, in
 slice 4, and is proven on the sweep, which every slice uses unchanged.
 
-The commands were ``make survivor-proofs`` on the clean clone and, while
+An earlier run of the target on a clean clone of 0fd9dc3, with the
+bench run added to the design's bench itself, gave the same results in
+1,303 s. The commands were ``make survivor-proofs`` on the clean clones and, while
 the checks were written, ``formal/survivors/run.sh NAME`` for one survivor
 and ``formal/survivors/urgent_bench.sh`` alone. The sign-off mutant check
 was not run again, nor ``make test``, the gate-watch bench or the late

@@ -92,7 +92,7 @@ needs `python3-docutils`.
 | `make eco-layout` | The late change's layouts: `make slice-eco` (the edit, its proof, the changed nets routed, fill, GDS and views in `build/tmr_slice_eco`) and `make top-eco-layout` (the frozen top on the ECO slice's views, in `build/wabash_tmr_eco`) |
 | `make handoff` | The hand-off package under `build/handoff/`: GDS, the slice's LEF and Liberty, netlists, SPEF, SDC by mode, with a manifest |
 | `make model` | The two Murphi models (about eight minutes) |
-| `make survivor-proofs` | Equivalence proofs of three mutant survivors and the bench measurement of the fourth, each beside a bad input (about 22 minutes) |
+| `make survivor-proofs` | Equivalence proofs of three mutant survivors and the bench measurement of the fourth, each beside a bad input (about 30 minutes beside a chip build) |
 
 Stages rerun only when the content of their inputs changes. The build
 folder `build/` is not committed. `make signoff` runs the top's build beside the slice's sign-off and the late
