@@ -107,7 +107,7 @@ Survivor 4 bad input        bound broken                          (same run)
 ==========================  ====================================  =========
 
 The times are from ``make survivor-proofs`` on a clean clone of commit
-a51ebca, with every solver and simulator at ``nice -n 19`` and at most two
+b227ccc, with every solver and simulator at ``nice -n 19`` and at most two
 at a time, beside a chip build. Survivor 4's time includes building its
 three benches. The whole target took 1,945 s and closed with::
 
@@ -134,7 +134,7 @@ Since the units' other inputs are free, each proof holds for any
 behaviour of the rest of the slice. Survivor 2 was found at the top, in
 slice 4, and is proven on the sweep, which every slice uses unchanged.
 
-An earlier run of the target on a clean clone of 0fd9dc3, with the
+An earlier run of the target on a clean clone of c2b2e38, with the
 bench run added to the design's bench itself, gave the same results in
 1,303 s. The commands were ``make survivor-proofs`` on the clean clones and, while
 the checks were written, ``formal/survivors/run.sh NAME`` for one survivor
