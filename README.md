@@ -32,9 +32,14 @@ during its own checks, so no run has yet gone through `make signoff` in one
 go. A third run (commit 15ca16e), on a machine where each step took about twice
 as long, repeated them again, with `SIGNOFF PASS` on the slice (also with
 `--release`), the top and the ECO slice, and was stopped with the working
-session in the ECO top's sign-off (release run 3). Release 1.0 has not been
-made, and there is no `v1.0` tag: the ECO top cannot pass sign-off's frozen
-check (Open items).
+session in the ECO top's sign-off (release run 3). Release run 5 (commit
+c266a43, with the reordered `make signoff`) repeated the same figures
+again, gave the ECO slice its first `--release` pass, and was stopped with
+the session during the top's sign-off (runs/release-05-clean-checkout.rst).
+On the slower machine one `make signoff` takes well over six hours.
+Release 1.0 has not been made, and there is no `v1.0` tag: no run has gone
+through `make signoff` in one go, and the ECO top cannot pass sign-off's
+frozen check (Open items).
 
 The late change (an echo of zero takes Karn's path, specification ECO E1)
 is a patch in `eco/` with its bench and sign-off configurations. Its
@@ -68,7 +73,7 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
-| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) |
+| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off / slice and ECO slice SIGNOFF PASS (ECO slice also with `--release`), own checks pass up to the floorplans; stopped in the top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) / release run 5 (commit c266a43) |
 
 ## Using the repository
 
@@ -95,12 +100,19 @@ needs `python3-docutils`.
 | `make survivor-proofs` | Equivalence proofs of three mutant survivors and the bench measurement of the fourth, each beside a bad input (about 30 minutes beside a chip build) |
 
 Stages rerun only when the content of their inputs changes. The build
-folder `build/` is not committed. `make signoff` runs the top's build beside the slice's sign-off and the late
-change, and has not yet finished in one go. In release run 2 its steps up to
-the own checks took about four hours on 8 threads. In release run 3 the
-same steps took about twice as long on a slower machine: the slice's build
-167 minutes against 83, its sign-off 24 against 12 and the late change's
-bench 47 against 24.
+folder `build/` is not committed.
+
+`make signoff` starts each step as soon as the files that it reads exist.
+The late change's bench runs beside the slice's build. Once the slice is
+built, the top's build, the slice's sign-off and the late change's slice
+layout run side by side, the ECO top follows the frozen top and the ECO
+slice, flat timing follows each pair of sign-off runs, and the own checks
+start once the top is built. The longest chain is the slice's build, the
+top's build, then the own checks or the top's sign-off. On the faster of
+the two machines that the runs have used (release run 2) that chain takes
+about four hours at 8 threads. On the slower one it takes more than six
+(release runs 3 and 5): the slice's build took 159 to 167 minutes against
+83 and the top's 105 to 119 against 55.
 
 ## Open items
 
@@ -114,7 +126,12 @@ Each item below is either a row in `signoff/pending` or a known gap.
   `--release` runs were not run in that go. Release run 3 (commit 15ca16e),
   on a slower machine, signed off the slice (also with `--release`), the
   top and the ECO slice again and was stopped with the working session in
-  the ECO top's sign-off (runs/release-03-clean-checkout.rst). No `v1.0` tag exists.
+  the ECO top's sign-off (runs/release-03-clean-checkout.rst). Release run
+  5 (commit c266a43) signed off the slice and the ECO slice (also with
+  `--release`) and passed the own checks up to both floorplans before the
+  session ended in the top's sign-off and the idle-power check. On that
+  machine the slice's build, the top's build and the top's sign-off alone
+  take over four and a half hours. No `v1.0` tag exists.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
   lies inside the slice, whose abstract is unchanged, and the top's timing
   ECO swaps no cell, so the ECO top's database is byte for byte the frozen
