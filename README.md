@@ -35,7 +35,9 @@ as long, repeated them again, with `SIGNOFF PASS` on the slice (also with
 session in the ECO top's sign-off (release run 3). Release run 5 (commit
 c266a43, with the reordered `make signoff`) repeated the same figures
 again, gave the ECO slice its first `--release` pass, and was stopped with
-the session during the top's sign-off (runs/release-05-clean-checkout.rst).
+the session during the ECO top's sign-off. Its top sign-off failed on the
+routing check, whose rules tool the kernel killed for want of memory with
+four large jobs side by side (runs/release-05-clean-checkout.rst).
 On the slower machine one `make signoff` takes well over six hours.
 Release 1.0 has not been made, and there is no `v1.0` tag: no run has gone
 through `make signoff` in one go, and the ECO top cannot pass sign-off's
@@ -73,7 +75,7 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
-| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off / slice and ECO slice SIGNOFF PASS (ECO slice also with `--release`), own checks pass up to the floorplans; stopped in the top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) / release run 5 (commit c266a43) |
+| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off / slice and ECO slice SIGNOFF PASS (ECO slice also with `--release`), own checks pass up to the floorplans, top SIGNOFF FAIL on routing (tool killed out of memory); stopped in the ECO top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) / release run 5 (commit c266a43) |
 
 ## Using the repository
 
@@ -128,8 +130,11 @@ Each item below is either a row in `signoff/pending` or a known gap.
   top and the ECO slice again and was stopped with the working session in
   the ECO top's sign-off (runs/release-03-clean-checkout.rst). Release run
   5 (commit c266a43) signed off the slice and the ECO slice (also with
-  `--release`) and passed the own checks up to both floorplans before the
-  session ended in the top's sign-off and the idle-power check. On that
+  `--release`) and passed the own checks up to both floorplans. Its top
+  sign-off failed on the routing check, whose rules tool was killed out of
+  memory with both top sign-off runs, the idle-power check and an ECO
+  slice release run side by side, and the session ended in the ECO top's
+  sign-off and the idle-power check. On that
   machine the slice's build, the top's build and the top's sign-off alone
   take over four and a half hours. No `v1.0` tag exists.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
