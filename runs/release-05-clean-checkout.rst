@@ -23,7 +23,7 @@ top-build          119 min   105 min   pass; detailed route 8,220 / 765 / 325 / 
                                        all +1.0 ps on the flow's own extraction)
 eco-slice-signoff  36 min    22 min    SIGNOFF PASS, 30 passed
 eco-top-build      6 min     3 min     pass
-top-signoff        68 min    74 min    SIGNOFF FAIL, 29 passed, failed: routing. The
+top-signoff        68 min    73 min    SIGNOFF FAIL, 29 passed, failed: routing. The
                                        rules item's openroad on tile 17 exited with -9
                                        (the kernel's out-of-memory kill of a 10 GB
                                        openroad process at about 11:30); every other
