@@ -184,6 +184,10 @@ slice_branch=$!
     build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads"
     raise eco-top-build
     await eco-slice-signoff
+
+    # Wait for the frozen top's sign-off too: side by side the two ran the
+    # machine out of memory and lost a routing tool to the kernel
+    await top-signoff
     signoff_step eco-top-signoff signoff run signoff/wabash_tmr_eco.toml --out build/signoff/wabash_tmr_eco -j "$threads"
     raise eco-top-signoff
 ) &
