@@ -108,7 +108,7 @@ folder `build/` is not committed.
 The late change's bench runs beside the slice's build. Once the slice is
 built, the top's build, the slice's sign-off and the late change's slice
 layout run side by side, the ECO top follows the frozen top and the ECO
-slice, flat timing follows each pair of sign-off runs, and the own checks
+slice, its sign-off follows the frozen top's to stay within memory, flat timing follows each pair of sign-off runs, and the own checks
 start once the top is built. The longest chain is the slice's build, the
 top's build, then the own checks or the top's sign-off. On the faster of
 the two machines that the runs have used (release run 2) that chain takes
