@@ -36,8 +36,12 @@ slice_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
 	$(if $(2),VERILOG_TOP_PARAMS="BUCKETS $(2)")
 
+# Threads of the detailed route alone, whose result does not depend on the
+# count (runs/release-06-thread-count.rst)
+ROUTE_THREADS ?= $(THREADS)
+
 slice_openroad = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/images && \
-	SLICE_BUILD=$(SLICE_DIR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	SLICE_BUILD=$(SLICE_DIR) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash -threads $(THREADS) \
 	-log $(SLICE_DIR)/logs/$(1).log $(SLICE_STAGES)/$(1).tcl
 

@@ -26,9 +26,15 @@ TOP_THREADS := $(if $(filter 1 2 3 4 5,$(THREADS)),$(THREADS),6)
 # Views come from the slice's newest placed database, which follows its RTL
 SLICE_VIEW_ODB ?= $(firstword $(shell ls -t $(wildcard build/tmr_slice/7_repair.odb build/tmr_slice/6_stitch.odb build/tmr_slice/5_place.odb) 2>/dev/null))
 
+# Threads of the detailed route alone: ROUTE_THREADS where make is given it,
+# else the top's own count. The result does not depend on the count
+# (runs/release-06-thread-count.rst).
+TOP_ROUTE_THREADS := $(if $(filter command line environment,$(origin ROUTE_THREADS)),$(ROUTE_THREADS),$(TOP_THREADS))
+
 # Run a stage's script (1: stage, 2: slice views, default TOP_VIEWS)
 top_openroad = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
-	TOP_VIEWS=$(or $(2),$(TOP_VIEWS)) TOP_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen \
+	TOP_VIEWS=$(or $(2),$(TOP_VIEWS)) TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash -threads $(TOP_THREADS) \
 	-log $(TOP_DIR)/logs/$(1).log $(TOP_STAGES)/$(1).tcl
 

@@ -67,8 +67,12 @@ write_db $build_dir/9_groute.odb.new
 file rename -force $build_dir/9_groute.odb.new $build_dir/9_groute.odb
 puts [format "Global route took %d s" [expr {[clock seconds] - $stage_start}]]
 
-# Route in detail on the guides, within the slice's layers
+# Route in detail on the guides, within the slice's layers, on the detailed
+# route's own thread count: its result does not depend on the count
+# (runs/release-06-thread-count.rst), and it is most of the slice's build
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/reports/10_route_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
 
 # Write the database before extraction, which drops the router's patches
 write_db $build_dir/10_route.odb.new

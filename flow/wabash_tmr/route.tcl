@@ -53,8 +53,11 @@ report_check_types -max_slew -max_capacitance -violators
 write_stage groute
 
 # Route in detail on the guides, signals on M2 to M7 as set for global
-# routing
+# routing, on the detailed route's own thread count: its result does not
+# depend on the count (runs/release-06-thread-count.rst)
+set_thread_count $::env(TOP_ROUTE_THREADS)
 detailed_route -output_drc $top_dir/reports/route_drc.rpt -verbose 1
+set_thread_count $::env(TOP_THREADS)
 
 # Write the database before extraction, which drops the router's patches
 write_stage route
