@@ -21,7 +21,7 @@ $(HASHDIR)/$(1).sha: FORCE
 		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-.PHONY: FORCE all test model signoff clean
+.PHONY: FORCE all test model signoff signoff-eco clean
 FORCE:
 
 all: test
@@ -41,11 +41,16 @@ model:
 model-variants:
 	$(MAKE) -C model model-variants
 
-# Every level to GDS, both sign-off runs, flat timing and the own checks,
-# outside CI. It takes hours and writes build/signoff/summary.txt. The recipe
-# leaves make's own variable out, so make -n signoff starts nothing.
+# Both frozen levels to GDS, their sign-off runs with the release bars, flat
+# timing, the own checks and the hand-off package, outside CI. It takes hours
+# and writes build/signoff/summary.txt. signoff-eco does the same for the
+# late change and writes build/signoff/summary_eco.txt. The recipes leave
+# make's own variable out, so make -n starts nothing.
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) scripts/signoff_all.sh design
+
+signoff-eco:
+	THREADS=$(THREADS) scripts/signoff_all.sh eco
 
 clean:
 	rm -rf build/*

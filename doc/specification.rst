@@ -1599,7 +1599,8 @@ Layout
 ~~~~~~
 
 ``make eco-layout`` builds both ECO layouts from the frozen ones, and
-``make signoff`` builds and signs them off after the frozen design.
+``make signoff-eco`` builds and signs them off, with the frozen design
+built first where the build folder lacks it.
 
 .. list-table::
    :header-rows: 1

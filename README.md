@@ -88,7 +88,8 @@ needs `python3-docutils`.
 | Command | What it does |
 | --- | --- |
 | `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, both gated-against-free miters, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the late change's bench, layouts and sign-off at both levels, flat timing of the frozen design and of the ECO, the project's own checks and the hand-off package, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | Both frozen levels from a clean checkout to GDS, their sign-off runs with the release bars (`--release`), flat timing of both, the project's own checks with their bad inputs and the hand-off package, with a summary in `build/signoff/summary.txt` |
+| `make signoff-eco` | The late change: its bench, the ECO slice and the ECO top, their sign-off runs (the ECO slice's with the release bars), the ECO top's frozen comparison, flat timing of the ECO and the hand-off package with the ECO's levels, with a summary in `build/signoff/summary_eco.txt`; it builds the frozen levels first where `build/` lacks them |
 | `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
 | `make top-final` | The top from synthesis through its ECO to its routed database and GDS, on the routed slice's views (run the slice's targets first) |
 | `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
@@ -105,16 +106,18 @@ Stages rerun only when the content of their inputs changes. The build
 folder `build/` is not committed.
 
 `make signoff` starts each step as soon as the files that it reads exist.
-The late change's bench runs beside the slice's build. Once the slice is
-built, the top's build, the slice's sign-off and the late change's slice
-layout run side by side, the ECO top follows the frozen top and the ECO
-slice, its sign-off follows the frozen top's to stay within memory, flat timing follows each pair of sign-off runs, and the own checks
-start once the top is built. The longest chain is the slice's build, the
-top's build, then the own checks or the top's sign-off. On the faster of
-the two machines that the runs have used (release run 2) that chain takes
-about four hours at 8 threads. On the slower one it takes more than six
-(release runs 3 and 5): the slice's build took 159 to 167 minutes against
-83 and the top's 105 to 119 against 55.
+Both gated-against-free miters run beside the slice's build. Once the slice
+is built, the top's build and the slice's sign-off run side by side; the
+top's sign-off follows both, and flat timing follows it. Once the top is
+built, the idle-power check runs in a branch of its own beside the other
+own checks. The slice's detailed route takes `ROUTE_THREADS` threads (14 in
+`make signoff`, `THREADS` otherwise), since its result does not depend on
+the count (release run 6). The late change is a separate target,
+`make signoff-eco`, since on the slower machine the frozen design alone
+takes most of a working session: the slice's build took 159 to 167 minutes
+at 8 threads, the top's 105 to 119 and the top's sign-off 68 to 73
+(release runs 3 and 5), against 83, 55 and 36 on the faster machine
+(release run 2).
 
 ## Open items
 
