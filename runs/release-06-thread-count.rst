@@ -54,6 +54,39 @@ Violations by pass     8,220 / 765 / 325 / 4 / 0  8,220 / 765 / 325 / 4 / 0
 for the detailed route alone: ``ROUTE_THREADS`` where make is given it,
 else the top's own count.
 
+Release sign-off of release run 5's levels
+------------------------------------------
+
+In the same session, ``signoff run --release`` ran on release run 5's
+databases (commit c266a43's layout, commit c1b3424's configurations), each
+with its own ``--out`` folder:
+
+==================  =====  ===================  ========================================
+Level               -j     Time                 Verdict
+==================  =====  ===================  ========================================
+Top                 8      67 min               SIGNOFF PASS, 30 passed, record check
+                                                passing; setup +2.548 ps, hold
+                                                +1.172 ps, 129.75 mW
+Slice               4      about 55 min         SIGNOFF PASS, 29 passed; setup
+                                                +47.4 ps, hold +0.859 ps, 15.032 mW
+ECO top             7      not timed            SIGNOFF FAIL, 29 passed; failed:
+                                                ``frozen`` and ``goals``
+==================  =====  ===================  ========================================
+
+This is the top's first release verdict. The ECO top fails because the
+release bars admit no open item, and its frozen check is an open tool item:
+sign-off 1.6d still reads ``frozen.start is the final layout itself`` for
+the frozen top's database, also in a run with ``--only frozen`` alone, and
+the goals that rest on it fail with it (the rows stay in the pending list,
+with ``make check-eco-top-frozen`` standing in). The top's sign-off and a
+detailed route of the top side by side peaked at about 36 GB.
+
+The idle-power check started on the same databases at ``THREADS=8`` beside
+these runs. After 72 minutes it was still building its first bench (the
+slices' netlist under the top's RTL) in Verilator, with one C++ file
+compiling alone for most of that time; the session ended before it did, so
+its time on a machine of its own is not measured.
+
 Changes to make signoff
 -----------------------
 

@@ -38,3 +38,7 @@ release-04,c266a43,tmr_slice,route,,,,,,,"make signoff with each step waiting on
 mutants-03,b227ccc,tmr_slice,mutants,,,,,,,"make survivor-proofs on a clean clone, 1,945 s: survivors 16 (bank 2's drain enable), 93 (sweep's busy term) and the top's 106 (slice 4's sweep pointer enable) proven equivalent from reset in SBY, each bad input a replayed counterexample; survivor 104 (urgent-scan rule open for rearms) keeps the bank flood (924 cycles, bound 1300) and loses no expiry but moves words up to 1938 cycles beside a backed-up expiry path, so it stays a survivor"
 release-05,c266a43,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff from a clean checkout on the slow machine: slice build 159 min, SIGNOFF PASS (29 passed); ECO slice build 63 min, SIGNOFF PASS (30 passed) and its first --release: SIGNOFF PASS; stopped with the session in the top's sign-off"
 release-05,c266a43,wabash_tmr,route,1.0,0,1.0,0,0,,"same run: top build 105 min, detailed route 8,220 / 765 / 325 / 4 / 0, 103 hold and 23 clock-cell swaps as in release run 3 (flow's own extraction); own checks passed up to the top floorplan; top sign-off SIGNOFF FAIL on routing (29 passed), its rules tool killed out of memory with both top sign-offs, the idle-power check and an ECO slice --release side by side; stopped in the ECO top's sign-off"
+release-06,c266a43,tmr_slice,route,,,,,0,,"thread count: release run 5's globally routed slice routed in detail at 14 threads in a new session: 15,335 / 2,745 / 2,133 / 70 / 21 / 10 / 10 / 0 and a DEF equal byte for byte to the 8-thread route; 64 min against 106"
+release-06,c266a43,wabash_tmr,route,,,,,0,,"thread count: release run 5's globally routed top routed in detail at 7 threads: 8,220 / 765 / 325 / 4 / 0 and a DEF equal byte for byte to the 6-thread route"
+release-06,c266a43,wabash_tmr,signoff,2.5,0,1.2,0,0,,"signoff --release on release run 5's top (commit c1b3424's configuration, -j 8, 67 min): SIGNOFF PASS, 30 passed, the record check passing; the top's first release verdict"
+release-06,c266a43,tmr_slice,signoff,47.4,0,0.9,0,0,,"signoff --release on release run 5's slice (-j 4, 55 min): SIGNOFF PASS, 29 passed, setup +47.4 ps, hold +0.86 ps, 15.03 mW"
