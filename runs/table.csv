@@ -42,3 +42,4 @@ release-06,c266a43,tmr_slice,route,,,,,0,,"thread count: release run 5's globall
 release-06,c266a43,wabash_tmr,route,,,,,0,,"thread count: release run 5's globally routed top routed in detail at 7 threads: 8,220 / 765 / 325 / 4 / 0 and a DEF equal byte for byte to the 6-thread route"
 release-06,c266a43,wabash_tmr,signoff,2.5,0,1.2,0,0,,"signoff --release on release run 5's top (commit c1b3424's configuration, -j 8, 67 min): SIGNOFF PASS, 30 passed, the record check passing; the top's first release verdict"
 release-06,c266a43,tmr_slice,signoff,47.4,0,0.9,0,0,,"signoff --release on release run 5's slice (-j 4, 55 min): SIGNOFF PASS, 29 passed, setup +47.4 ps, hold +0.86 ps, 15.03 mW"
+release-06,c266a43,wabash_tmr,eco-signoff,,,,0,0,,"signoff --release on release run 5's ECO top (-j 7): SIGNOFF FAIL, 29 passed; failed: frozen (sign-off 1.6d reads frozen.start as the final layout itself, also with --only frozen) and goals, which rest on it; both are open tool rows"
