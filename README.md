@@ -38,7 +38,13 @@ again, gave the ECO slice its first `--release` pass, and was stopped with
 the session during the ECO top's sign-off. Its top sign-off failed on the
 routing check, whose rules tool the kernel killed for want of memory with
 four large jobs side by side (runs/release-05-clean-checkout.rst).
-On the slower machine one `make signoff` takes well over six hours.
+Run again with `--release` on their own in the next session, release run
+5's top and slice both gave `SIGNOFF PASS` (30 and 29 passed), the top's
+first release verdict, while the ECO top failed the release bars on its
+open frozen tool item (runs/release-06-thread-count.rst).
+On the slower machine one `make signoff` that also built the late change
+took well over six hours; `make signoff` now covers the frozen design, and
+`make signoff-eco` the late change.
 Release 1.0 has not been made, and there is no `v1.0` tag: no run has gone
 through `make signoff` in one go, and the ECO top cannot pass sign-off's
 frozen check (Open items).
@@ -75,6 +81,7 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
+| Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst; ECO slice: release run 5 |
 | `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off / slice and ECO slice SIGNOFF PASS (ECO slice also with `--release`), own checks pass up to the floorplans, top SIGNOFF FAIL on routing (tool killed out of memory); stopped in the ECO top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) / release run 5 (commit c266a43) |
 
 ## Using the repository
@@ -137,9 +144,10 @@ Each item below is either a row in `signoff/pending` or a known gap.
   sign-off failed on the routing check, whose rules tool was killed out of
   memory with both top sign-off runs, the idle-power check and an ECO
   slice release run side by side, and the session ended in the ECO top's
-  sign-off and the idle-power check. On that
+  sign-off and the idle-power check. Release run 6 ran `--release` on
+  release run 5's top and slice on their own: both `SIGNOFF PASS`. On that
   machine the slice's build, the top's build and the top's sign-off alone
-  take over four and a half hours. No `v1.0` tag exists.
+  take over four hours. No `v1.0` tag exists.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
   lies inside the slice, whose abstract is unchanged, and the top's timing
   ECO swaps no cell, so the ECO top's database is byte for byte the frozen
