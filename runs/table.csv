@@ -43,3 +43,5 @@ release-06,c266a43,wabash_tmr,route,,,,,0,,"thread count: release run 5's global
 release-06,c266a43,wabash_tmr,signoff,2.5,0,1.2,0,0,,"signoff --release on release run 5's top (commit c1b3424's configuration, -j 8, 67 min): SIGNOFF PASS, 30 passed, the record check passing; the top's first release verdict"
 release-06,c266a43,tmr_slice,signoff,47.4,0,0.9,0,0,,"signoff --release on release run 5's slice (-j 4, 55 min): SIGNOFF PASS, 29 passed, setup +47.4 ps, hold +0.86 ps, 15.03 mW"
 release-06,c266a43,wabash_tmr,eco-signoff,,,,0,0,,"signoff --release on release run 5's ECO top (-j 7): SIGNOFF FAIL, 29 passed; failed: frozen (sign-off 1.6d reads frozen.start as the final layout itself, also with --only frozen) and goals, which rest on it; both are open tool rows"
+release-07,ad307c8,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff in one go from a clean checkout (17:27 to 20:47, THREADS=8, ROUTE_THREADS=14): slice build 70 min, signoff --release SIGNOFF PASS (29 passed) in 14 min, 15.03 mW"
+release-07,ad307c8,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 44 min, signoff --release SIGNOFF PASS (30 passed) in 38 min, 129.75 mW; flat timing PASS (func and shift, SS and FF); every own check and its bad input passed, idle power 11.4% (6.181 of 54.035 mW); hand-off package built; the first make signoff in one go"
