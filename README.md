@@ -20,34 +20,20 @@ top's edge units (specification, "Clock gating and idle", change A12). It
 was reviewed as the plan was (design review, rows 43 to 50), and both levels
 were laid out again from it.
 
-Both levels of the clock-gated design pass their whole sign-off runs in both
-modes: the slice (`SIGNOFF PASS`, slice run 14) and the top built on that
-slice's routed views (`SIGNOFF PASS`, with the levels check, top run 15).
-Flat timing of both levels passes in func and shift mode at SS and FF, and
-the project's own checks pass on the final databases (idle power: see the
-table). `make signoff` from a clean checkout (release run 2, commit
-e0d05ee) rebuilt both levels and repeated these figures exactly, with
-`SIGNOFF PASS` at both levels and on the ECO slice, but the machine stopped
-during its own checks, so no run has yet gone through `make signoff` in one
-go. A third run (commit 15ca16e), on a machine where each step took about twice
-as long, repeated them again, with `SIGNOFF PASS` on the slice (also with
-`--release`), the top and the ECO slice, and was stopped with the working
-session in the ECO top's sign-off (release run 3). Release run 5 (commit
-c266a43, with the reordered `make signoff`) repeated the same figures
-again, gave the ECO slice its first `--release` pass, and was stopped with
-the session during the ECO top's sign-off. Its top sign-off failed on the
-routing check, whose rules tool the kernel killed for want of memory with
-four large jobs side by side (runs/release-05-clean-checkout.rst).
-Run again with `--release` on their own in the next session, release run
-5's top and slice both gave `SIGNOFF PASS` (30 and 29 passed), the top's
-first release verdict, while the ECO top failed the release bars on its
-open frozen tool item (runs/release-06-thread-count.rst).
-On the slower machine one `make signoff` that also built the late change
-took well over six hours; `make signoff` now covers the frozen design, and
-`make signoff-eco` the late change.
-Release 1.0 has not been made, and there is no `v1.0` tag: no run has gone
-through `make signoff` in one go, and the ECO top cannot pass sign-off's
-frozen check (Open items).
+`make signoff` from a clean checkout with `build/` empty went through in
+one go for the first time in release run 7 (commit ad307c8, 3 hours 19
+minutes, runs/release-07-one-go.rst): it built both levels, and both
+passed their sign-off runs under the release bars (`SIGNOFF PASS`, 29
+checks at the slice and 30 at the top, `--release`), flat timing passed in
+func and shift mode at SS and FF, every own check and its bad input
+passed (idle power 11.4% of full load), and the hand-off package was
+built. Its figures repeat slice run 14, top run 15 and release runs 2, 3
+and 5 exactly. The frozen design is signed off.
+
+The ECO top cannot pass sign-off's frozen check, an open tool item
+(Open items), so the late change is not signed off at the top. Release
+1.0 is tagged only once `make signoff-eco` has also run from the same
+checkout (see the table).
 
 The late change (an echo of zero takes Karn's path, specification ECO E1)
 is a patch in `eco/` with its bench and sign-off configurations. Its
@@ -82,7 +68,8 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
 | Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst; ECO slice: release run 5 |
-| `make signoff` from a clean checkout | both levels signed off in one go | slice, top and ECO slice SIGNOFF PASS, flat timing pass; stopped in the own checks / the same three PASS; stopped in the ECO top's sign-off / slice and ECO slice SIGNOFF PASS (ECO slice also with `--release`), own checks pass up to the floorplans, top SIGNOFF FAIL on routing (tool killed out of memory); stopped in the ECO top's sign-off | release run 2 (commit e0d05ee) / release run 3 (commit 15ca16e) / release run 5 (commit c266a43) |
+| `make signoff` from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
+| Earlier tries of the same | | stopped in the own checks / in the ECO top's sign-off / top SIGNOFF FAIL on routing (tool killed out of memory), stopped in the ECO top's sign-off | release runs 2 (e0d05ee), 3 (15ca16e) and 5 (c266a43) |
 
 ## Using the repository
 
@@ -130,24 +117,12 @@ at 8 threads, the top's 105 to 119 and the top's sign-off 68 to 73
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **`make signoff` in one go, and release 1.0.** Release run 2 (commit
-  e0d05ee) built both levels and the late change from a clean checkout and
-  signed off the slice, the top and the ECO slice, and `signoff run
-  --release` passed on its slice. The machine stopped during the idle-power
-  check, so the rest of the own checks, the hand-off package and the other
-  `--release` runs were not run in that go. Release run 3 (commit 15ca16e),
-  on a slower machine, signed off the slice (also with `--release`), the
-  top and the ECO slice again and was stopped with the working session in
-  the ECO top's sign-off (runs/release-03-clean-checkout.rst). Release run
-  5 (commit c266a43) signed off the slice and the ECO slice (also with
-  `--release`) and passed the own checks up to both floorplans. Its top
-  sign-off failed on the routing check, whose rules tool was killed out of
-  memory with both top sign-off runs, the idle-power check and an ECO
-  slice release run side by side, and the session ended in the ECO top's
-  sign-off and the idle-power check. Release run 6 ran `--release` on
-  release run 5's top and slice on their own: both `SIGNOFF PASS`. On that
-  machine the slice's build, the top's build and the top's sign-off alone
-  take over four hours. No `v1.0` tag exists.
+- **Release 1.0.** `make signoff` went through in one go in release run 7
+  (commit ad307c8). The earlier tries stopped with their sessions or lost a
+  tool to the kernel's out-of-memory kill (release runs 2, 3 and 5). The
+  late change's own target, `make signoff-eco`, runs from the same
+  checkout after it; the ECO top's frozen check below stays open, so the
+  ECO top cannot pass `--release`.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
   lies inside the slice, whose abstract is unchanged, and the top's timing
   ECO swaps no cell, so the ECO top's database is byte for byte the frozen
