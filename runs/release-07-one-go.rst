@@ -99,6 +99,44 @@ with the top's sign-off at 19:22 and ended at 20:44. Its two bench builds
 are independent of each other and could run side by side; this was not
 tried.
 
-Not run in this go: the late change, which ``make signoff-eco`` builds
-and signs off from these databases (release run 7's second part, below
-when it has run).
+The late change: make signoff-eco
+---------------------------------
+
+Once ``make signoff`` had ended, ``make signoff-eco THREADS=8`` ran in the
+same checkout from 20:57:17 on its databases, and ended at 23:04 with
+every step passing and the ECO top's sign-off open on its tool items.
+Its summary, ``build/signoff/summary_eco.txt``::
+
+   signoff_all: 2026-12-23 20:57:17, scope eco, commit ad307c8, THREADS=8, ROUTE_THREADS=14
+   eco-bench                       pass     make eco-bench (28 min)
+   eco-slice-build                 pass     make slice-eco (33 min)
+   eco-top-build                   pass     make top-eco-layout (2 min)
+   check-eco-top-frozen            pass     PASS: build/wabash_tmr_eco/final.odb is build/wabash_tmr/final.odb byte for byte: no cell added, removed, resized or moved, and no net rerouted
+   check-eco-top-frozen-selftest   pass     PASS: check-eco-top-frozen fails on its bad input
+   eco-slice-signoff               PASS     SIGNOFF PASS tmr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (15 min)
+   eco-top-signoff                 OPEN     SIGNOFF OPEN wabash_tmr_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults (36 min)
+   flat-timing-eco                 pass     PASS
+       func SS: scan_in setup off at 87 SI pins, setup WNS 2.5 ps (top 2.5, slices 47.5) TNS 0.0 ps (0 failing), hold WNS 7.2 ps (top 7.2, slices 24.0) TNS 0.0 ps (0 failing), 0 nets without parasitics, 200 s: PASS
+       func FF: scan_in setup off at 87 SI pins, setup WNS 171.5 ps (top 171.5, slices 524.1) TNS 0.0 ps (0 failing), hold WNS 1.2 ps (top 1.2, slices 9.6) TNS 0.0 ps (0 failing), 0 nets without parasitics, 214 s: PASS
+       shift SS: setup WNS 6538.1 ps (top 6642.7, slices 6538.1) TNS 0.0 ps (0 failing), hold WNS 7.2 ps (top 7.2, slices 24.0) TNS 0.0 ps (0 failing), 0 nets without parasitics, 212 s: PASS
+       shift FF: setup WNS 6828.7 ps (top 6913.5, slices 6828.7) TNS 0.0 ps (0 failing), hold WNS 1.2 ps (top 1.2, slices 9.6) TNS 0.0 ps (0 failing), 0 nets without parasitics, 196 s: PASS
+       PASS
+   handoff                         pass     make handoff (2 min)
+   make signoff (eco)              pass     9 steps, every sign-off verdict PASS or OPEN, every own check passed or pending
+
+The ECO slice's sign-off ran with ``--release`` and passed: setup +47.5
+ps, hold +0.85 ps, 15.02 mW, the die unchanged at 19,380 um2, 2 cells
+added and 72 nets routed again. The ECO top's sign-off ran without the
+release bars: every check passed but ``frozen`` and the goals that rest on
+it, which sign-off 1.6d still stops with "frozen.start is the final layout
+itself", the ECO top's database being byte for byte the frozen top's.
+``make check-eco-top-frozen`` stands in and passed, with its bad input
+refused. Its setup (+2.5 ps), hold (+1.17 ps) and power (129.68 mW)
+are the frozen top's less the slices' 0.07 mW. ``signoff run
+--release`` on the ECO top was not run in this go; on release run 5's
+databases it failed on the same two items (release run 6). The hand-off
+package now holds both the frozen design and the ECO.
+
+Thus the frozen design is signed off at both levels under the release
+bars, and the late change is signed off at the slice under the release
+bars and open at the top on a tool item.

@@ -45,3 +45,5 @@ release-06,c266a43,tmr_slice,signoff,47.4,0,0.9,0,0,,"signoff --release on relea
 release-06,c266a43,wabash_tmr,eco-signoff,,,,0,0,,"signoff --release on release run 5's ECO top (-j 7): SIGNOFF FAIL, 29 passed; failed: frozen (sign-off 1.6d reads frozen.start as the final layout itself, also with --only frozen) and goals, which rest on it; both are open tool rows"
 release-07,ad307c8,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff in one go from a clean checkout (17:27 to 20:47, THREADS=8, ROUTE_THREADS=14): slice build 70 min, signoff --release SIGNOFF PASS (29 passed) in 14 min, 15.03 mW"
 release-07,ad307c8,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 44 min, signoff --release SIGNOFF PASS (30 passed) in 38 min, 129.75 mW; flat timing PASS (func and shift, SS and FF); every own check and its bad input passed, idle power 11.4% (6.181 of 54.035 mW); hand-off package built; the first make signoff in one go"
+release-07,ad307c8,tmr_slice_eco,eco-signoff,47.5,0,0.8,0,0,,"make signoff-eco after make signoff in the same checkout (20:57 to 23:04): ECO bench 28 min, ECO slice 33 min (2 cells added, 72 nets routed again), signoff --release SIGNOFF PASS (30 passed) in 15 min, 15.02 mW"
+release-07,ad307c8,wabash_tmr_eco,eco-signoff,2.5,0,1.2,0,0,,"same run: ECO top 2 min, byte for byte the frozen top (check-eco-top-frozen pass, bad input refused); signoff without --release SIGNOFF OPEN (29 passed; open: frozen and goals, tool rows) in 36 min, 129.68 mW; flat timing of the ECO PASS; hand-off package with both designs"
