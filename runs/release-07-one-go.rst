@@ -132,7 +132,7 @@ it, which sign-off 1.6d still stops with "frozen.start is the final layout
 itself", the ECO top's database being byte for byte the frozen top's.
 ``make check-eco-top-frozen`` stands in and passed, with its bad input
 refused. Its setup (+2.5 ps), hold (+1.17 ps) and power (129.68 mW)
-are the frozen top's less the slices' 0.07 mW. ``signoff run
+are the frozen top's, the power 0.07 mW lower with the ECO slices' views. ``signoff run
 --release`` on the ECO top was not run in this go; on release run 5's
 databases it failed on the same two items (release run 6). The hand-off
 package now holds both the frozen design and the ECO.

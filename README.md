@@ -30,10 +30,15 @@ passed (idle power 11.4% of full load), and the hand-off package was
 built. Its figures repeat slice run 14, top run 15 and release runs 2, 3
 and 5 exactly. The frozen design is signed off.
 
-The ECO top cannot pass sign-off's frozen check, an open tool item
-(Open items), so the late change is not signed off at the top. Release
-1.0 is tagged only once `make signoff-eco` has also run from the same
-checkout (see the table).
+`make signoff-eco` then built and judged the late change from the same
+checkout (release run 7, 2 hours 7 minutes): the ECO slice passed its
+sign-off under the release bars (`SIGNOFF PASS`, 30 checks), flat timing
+of the ECO passed, and the hand-off package holds both designs. The ECO
+top's sign-off is `SIGNOFF OPEN`: every check passes but sign-off's frozen
+check and the goals that rest on it, an open tool item (Open items), so
+the late change is not signed off at the top, and the ECO top cannot pass
+`--release` (release run 6). Release 1.0 is tagged `v1.0` on these
+results.
 
 The late change (an echo of zero takes Karn's path, specification ECO E1)
 is a patch in `eco/` with its bench and sign-off configurations. Its
@@ -66,8 +71,9 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Channels between slices | at most 10 um | 5.13 um | top-01 (09ecb09) |
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
-| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 2 (commit e0d05ee), runs/release-02-clean-checkout.rst |
-| Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst; ECO slice: release run 5 |
+| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
+| Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8); ECO top: release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst |
+| `make signoff-eco` after it, same checkout | the late change signed off at both levels | every step passed: ECO slice SIGNOFF PASS with `--release`, ECO top SIGNOFF OPEN on the frozen tool item, its stand-in check passing, flat timing of the ECO, hand-off of both designs (2 h 7 min) | release run 7 (commit ad307c8) |
 | `make signoff` from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Earlier tries of the same | | stopped in the own checks / in the ECO top's sign-off / top SIGNOFF FAIL on routing (tool killed out of memory), stopped in the ECO top's sign-off | release runs 2 (e0d05ee), 3 (15ca16e) and 5 (c266a43) |
 
@@ -117,12 +123,13 @@ at 8 threads, the top's 105 to 119 and the top's sign-off 68 to 73
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **Release 1.0.** `make signoff` went through in one go in release run 7
-  (commit ad307c8). The earlier tries stopped with their sessions or lost a
+- **Release 1.0 and the ECO top.** `make signoff` and then `make
+  signoff-eco` went through from one clean checkout in release run 7
+  (commit ad307c8); the earlier tries stopped with their sessions or lost a
   tool to the kernel's out-of-memory kill (release runs 2, 3 and 5). The
-  late change's own target, `make signoff-eco`, runs from the same
-  checkout after it; the ECO top's frozen check below stays open, so the
-  ECO top cannot pass `--release`.
+  ECO top's frozen check below stays open, so the ECO top is `SIGNOFF
+  OPEN`, and `--release` on it fails (release run 6); it was not run again
+  in release run 7.
 - **The ECO top's frozen check (`signoff/pending`, tool).** The late change
   lies inside the slice, whose abstract is unchanged, and the top's timing
   ECO swaps no cell, so the ECO top's database is byte for byte the frozen
