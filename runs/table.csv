@@ -47,3 +47,4 @@ release-07,ad307c8,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff in one go fro
 release-07,ad307c8,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 44 min, signoff --release SIGNOFF PASS (30 passed) in 38 min, 129.75 mW; flat timing PASS (func and shift, SS and FF); every own check and its bad input passed, idle power 11.4% (6.181 of 54.035 mW); hand-off package built; the first make signoff in one go"
 release-07,ad307c8,tmr_slice_eco,eco-signoff,47.5,0,0.8,0,0,,"make signoff-eco after make signoff in the same checkout (20:57 to 23:04): ECO bench 28 min, ECO slice 33 min (2 cells added, 72 nets routed again), signoff --release SIGNOFF PASS (30 passed) in 15 min, 15.02 mW"
 release-07,ad307c8,wabash_tmr_eco,eco-signoff,2.5,0,1.2,0,0,,"same run: ECO top 2 min, byte for byte the frozen top (check-eco-top-frozen pass, bad input refused); signoff without --release SIGNOFF OPEN (29 passed; open: frozen and goals, tool rows) in 36 min, 129.68 mW; flat timing of the ECO PASS; hand-off package with both designs"
+idle-power-side-by-side,d9301f6,wabash_tmr,own-checks,,,,,,,"idle-power check with its two bench builds side by side, on release run 7's final databases at THREADS=4 beside the ECO slice build, with this record's change to the check on top of d9301f6: 53 min against 82, the same 11.4% (6.181 of 54.035 mW) and the same report lines"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Idle power check
 
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -212,7 +213,10 @@ def rtl_files(root, stop):
 # slices' activity, and the top's netlist around the slices' RTL, for the
 # top's. Verilator took over 20 minutes on the top's netlist with eight
 # slice netlists inside, and traces nothing inside a hierarchical block.
-def build_bench(directory, threads, slice_odb, top_odb):
+# The two builds are independent, so each level is built and run in a
+# thread of its own (release run 7 built them one after the other, in 40
+# and 26 minutes, and the check ended the chain of make signoff).
+def prepare_bench(directory, threads, slice_odb, top_odb):
     models = cell_models(directory, os.path.join(directory, "cells.log"), start_low=True)
     netlists = {}
     for level, odb in ((SLICE, slice_odb), (TOP, top_odb)):
@@ -232,31 +236,54 @@ def build_bench(directory, threads, slice_odb, top_odb):
         handle.write(f'`verilator_config\nno_inline -module "{SLICE}"\n')
     sources = {SLICE: [keep] + rtl_files(TOP, {SLICE}) + [netlists[SLICE]],
                TOP: [netlists[TOP]] + rtl_files(SLICE, set())}
+    commands = {}
     for level in (SLICE, TOP):
-        # Gate optimization is off because Verilator 5.046 stops with an
+        # Half the threads for each of the two builds, which run side by
+        # side. Gate optimization is off because Verilator 5.046 stops with an
         # internal error in V3Localize on this bench once tracing is on
         build = os.path.join(directory, level)
         os.makedirs(os.path.join(ROOT, build), exist_ok=True)
-        command = verilator_command(build, threads, False) + ["--trace-saif", "-fno-gate", "--top-module",
-                                                              TOP_MODULE, "-o", f"V{TOP_MODULE}"]
-        command += ["tb/tmr_ref_model.sv", "tb/wabash_tmr_tb.sv", activity] + sources[level] + libraries(models)
+        command = verilator_command(build, max(1, threads // 2), False) + [
+            "--trace-saif", "-fno-gate", "--top-module", TOP_MODULE, "-o", f"V{TOP_MODULE}"]
+        commands[level] = command + ["tb/tmr_ref_model.sv", "tb/wabash_tmr_tb.sv", activity] + \
+            sources[level] + libraries(models)
+    return commands
 
-        # Build again only when a source or the command has changed, since a
-        # build takes up to half an hour
-        digest = hashlib.sha256(" ".join(command).encode())
-        for path in command:
-            if os.path.isfile(os.path.join(ROOT, path)):
-                with open(os.path.join(ROOT, path), "rb") as handle:
-                    digest.update(handle.read())
-        stamp = os.path.join(ROOT, build, "sources.sha")
-        binary = os.path.join(ROOT, build, "obj", f"V{TOP_MODULE}")
-        if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest():
-            say(f"the bench on the {level} netlist is built from these sources already")
-            continue
-        say(f"building the bench on the {level} netlist in Verilator, with SAIF tracing")
-        run(command, os.path.join(build, "verilator.log"))
-        with open(stamp, "w") as handle:
-            handle.write(digest.hexdigest())
+
+def build_level(build, level, command):
+    # Build again only when a source or the command has changed, since a
+    # build takes up to 40 minutes
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in command:
+        if os.path.isfile(os.path.join(ROOT, path)):
+            with open(os.path.join(ROOT, path), "rb") as handle:
+                digest.update(handle.read())
+    stamp = os.path.join(ROOT, build, "sources.sha")
+    binary = os.path.join(ROOT, build, "obj", f"V{TOP_MODULE}")
+    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest():
+        say(f"the bench on the {level} netlist is built from these sources already")
+        return
+    say(f"building the bench on the {level} netlist in Verilator, with SAIF tracing")
+    run(command, os.path.join(build, "verilator.log"))
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest())
+
+
+# Build the bench on one level's netlist and run it
+def level_activity(directory, level, command):
+    build = os.path.join(directory, level)
+    build_level(build, level, command)
+    return simulate(build)
+
+
+def all_activity(directory, threads, slice_odb, top_odb):
+    commands = prepare_bench(directory, threads, slice_odb, top_odb)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = {level: pool.submit(level_activity, directory, level, commands[level]) for level in (SLICE, TOP)}
+        # result() raises a level's CheckError here; wait for both first, so
+        # that no build is left running behind a failure
+        concurrent.futures.wait(futures.values())
+        return {level: future.result() for level, future in futures.items()}
 
 
 def bench_run(build, test, extra, log):
@@ -422,10 +449,9 @@ def main():
                 rewrite_saif(os.path.join(ROOT, path), files[SLICE, name], int(duration.group(1)))
                 say(f"{name}: activity from {path}")
         else:
-            build_bench(directory, threads, slice_odb, top_odb)
             windows = {}
-            for level in (SLICE, TOP):
-                level_files, windows[level] = simulate(os.path.join(directory, level))
+            for level, (level_files, windows[level]) in all_activity(directory, threads, slice_odb,
+                                                                     top_odb).items():
                 for name, path in level_files.items():
                     files[level, name] = path
             if windows[SLICE] != windows[TOP]:
