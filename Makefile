@@ -21,7 +21,7 @@ $(HASHDIR)/$(1).sha: FORCE
 		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-.PHONY: FORCE all test model signoff signoff-eco clean
+.PHONY: FORCE all test model signoff signoff-design signoff-eco signoff-eco2 clean
 FORCE:
 
 all: test
@@ -41,16 +41,23 @@ model:
 model-variants:
 	$(MAKE) -C model model-variants
 
-# Both frozen levels to GDS, their sign-off runs with the release bars, flat
-# timing, the own checks and the hand-off package, outside CI. It takes hours
-# and writes build/signoff/summary.txt. signoff-eco does the same for the
-# late change and writes build/signoff/summary_eco.txt. The recipes leave
-# make's own variable out, so make -n starts nothing.
+# Every level to GDS, the frozen design and both ECOs, their sign-off runs,
+# flat timing, the own checks and the hand-off package, outside CI. It takes
+# hours and writes build/signoff/summary.txt. The scopes run alone as
+# signoff-design (the frozen design), signoff-eco (E1) and signoff-eco2
+# (E2), each with a summary of its own. The recipes leave make's own
+# variable out, so make -n starts nothing.
 signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh all
+
+signoff-design:
 	THREADS=$(THREADS) scripts/signoff_all.sh design
 
 signoff-eco:
 	THREADS=$(THREADS) scripts/signoff_all.sh eco
+
+signoff-eco2:
+	THREADS=$(THREADS) scripts/signoff_all.sh eco2
 
 clean:
 	rm -rf build/*

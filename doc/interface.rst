@@ -264,6 +264,15 @@ change nothing.
 4. With ``PROBE``, a disarmed persist timer is armed at ``now`` plus the
    persist interval. An armed one keeps its deadline.
 
+After ECO E2 (the Wabash-TMR specification, section ECO E2) item 2 reads:
+with ``ACK_SENT`` or ``PROBE``, the delayed-ACK timer is disarmed, since a
+zero-window probe carries an acknowledgment too. A ``TRANSMIT`` with
+``PROBE`` and a rearm operation of the same row that finds its delayed-ACK
+timer due meet in either order (section Order): with the rearm first the
+expiry is sent and the probe finds the timer disarmed, and with the probe
+first the timer is disarmed and the rearm does not report it. Either way it
+ends disarmed and is reported at most once.
+
 ``OPEN`` writes the row as ``open`` = 1, ``ts`` from its ``TS`` flag, ``srtt``
 = 0, ``rttvar`` = 0x3FFF, ``backoff`` = 0, ``retx`` = 0, the keepalive timer
 armed at ``now + KEEPALIVE`` and the other three disarmed. An ``OPEN`` of an

@@ -1637,3 +1637,93 @@ removes are listed under that check's ``except`` with their reason. The
 ECO's sign-off configurations also hold it to its own targets: at most five
 cells added, none moved and at most 100 nets with changed wires at the
 slice, and none of these at the top.
+
+ECO E2. A zero-window probe answers a delayed ACK
+-------------------------------------------------
+
+A second change arrives once the base layers of the E1 slice are frozen,
+so it must be made in metal alone. The transmit pipeline does not set
+``ACK_SENT`` on a zero-window probe, although every probe carries an
+acknowledgment and so answers a pending delayed ACK. From E2 on, a
+``TRANSMIT`` with ``PROBE`` disarms the delayed-ACK timer exactly as one
+with ``ACK_SENT`` does. Every other outcome stays as it is, E1 included.
+The rule is given in the Wabash-TMR interface, section Event outcomes.
+
+Both flags are registered in U5 of the update pipeline, where the row's
+next value is assembled, so the change is a few gates in front of the
+register that takes the ``arm_ack`` bit of the write data
+(``w_data[5]``). It needs no new register, no port and no change at the
+top.
+
+Delivery
+~~~~~~~~
+
+E2 is the patch ``eco/probe_ack.patch``, which applies after
+``eco/zero_echo.patch`` and alters the pipeline's ``TRANSMIT`` rule, the
+reference model's rule and the testbench. The E1 targets stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it does
+   * - ``make eco2-src``
+     - Copies ``rtl/`` and ``tb/`` to ``build/eco2/src`` and applies both
+       patches there in order, with the same rules as ``make eco-src``.
+   * - ``make eco2-bench``
+     - Builds the testbench from the E2 copy and runs every run.
+
+Verification
+~~~~~~~~~~~~
+
+The patch adds the ``probe`` run to the testbench with these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Expected outcome
+   * - ``TRANSMIT`` with ``PROBE`` while the delayed-ACK timer is armed
+     - The timer is disarmed and never expires, and the persist timer is
+       armed as before
+   * - The same with the delayed-ACK timer disarmed
+     - The timer stays disarmed
+   * - ``TRANSMIT`` with ``PROBE`` and ``ACK_SENT``
+     - The timer is disarmed, as with either flag alone
+   * - ``TRANSMIT`` with ``PROBE`` on a closed connection
+     - Nothing changes
+   * - ``TRANSMIT`` with ``PROBE`` in the cycle in which the sweep's rearm
+       of the same row issues with the delayed-ACK timer due
+     - Either order stands, as for any event and rearm: the timer ends
+       disarmed and is reported at most once
+   * - ``TRANSMIT`` with ``PROBE`` followed in the next cycle by a
+       ``SEGMENT`` with ``DATA`` on the same row
+     - The segment arms the delayed-ACK timer again at ``now + DACK``
+   * - Random ``SEGMENT`` and ``TRANSMIT`` traffic with probes and zero
+       echoes mixed in
+     - Every expiry matches the reference model
+
+Run against the E1 RTL alone, the cases that disarm the timer with
+``PROBE`` alone fail, and the others pass.
+
+Layout
+~~~~~~
+
+E2 is made in metal alone on the E1 slice's final database. The flow
+synthesizes the E1+E2 sources, finds the register whose input cone
+differs, and builds the new cone from the free spare gates among the U1
+cells, composed from the spare types present where none has the exact
+function. No cell is added, removed, resized or moved, taps and fillers
+included, so only wires and vias change. The changed nets are then routed,
+and the GDS and the slice's views at SS, TT and FF are written in
+``build/tmr_slice_eco2``. The top is assembled on the E2 slice's views
+without moving any instance or top-level pin, as for E1, in
+``build/wabash_tmr_eco2``.
+
+The sign-off configurations ``signoff/tmr_slice_eco2.toml`` and
+``signoff/wabash_tmr_eco2.toml`` include the same locked limits. The
+slice's ``[frozen]`` table compares it with the E1 slice's final database
+and keeps its base layers, outline and pins, and its goals allow no cell
+added, moved or resized.

@@ -179,3 +179,12 @@ check-eco-top-frozen:
 # The routed top before its threshold-voltage ECO is the bad input
 $(eval $(call check_selftest,check-eco-top-frozen,,scripts/check_eco_top_frozen.sh $(CHECK_TOP_ODB) build/wabash_tmr/route.odb, \
 	"FAIL: build/wabash_tmr/route.odb differs from"))
+
+# The E2 top against the E1 top, which it follows, in the same way
+CHECK_ECO2_TOP_ODB ?= build/wabash_tmr_eco2/final.odb
+.PHONY: check-eco2-top-frozen check-eco2-top-frozen-selftest
+check-eco2-top-frozen:
+	scripts/check_eco_top_frozen.sh $(CHECK_ECO_TOP_ODB) $(CHECK_ECO2_TOP_ODB)
+
+$(eval $(call check_selftest,check-eco2-top-frozen,,scripts/check_eco_top_frozen.sh $(CHECK_ECO_TOP_ODB) build/wabash_tmr/route.odb, \
+	"FAIL: build/wabash_tmr/route.odb differs from"))

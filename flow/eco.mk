@@ -97,3 +97,33 @@ eco-src-selftest:
 	@test ! -e $(ECO_SELFTEST)/src || { echo "FAIL: eco-src left a copy behind"; exit 1; }
 	@grep "^FAIL" $(ECO_SELFTEST)/eco-src.log
 	@echo "PASS: eco-src refuses a patch that needs fuzz"
+
+# Probe-answers-ACK ECO (E2), on top of the zero-echo ECO. Its copy takes
+# both patches in order, with the same rules as eco-src.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := eco/zero_echo.patch eco/probe_ack.patch
+ECO2_TESTS := $(ECO_TESTS) probe
+
+.PHONY: eco2-src eco2-bench
+
+eco2-src:
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	$(if $(ECO_BASE),git archive $(ECO_BASE) rtl tb | tar -x -C $(ECO2_SRC),cp -r rtl tb $(ECO2_SRC)/)
+	@for patch in $(ECO2_PATCHES); do \
+		echo "eco2-src: applying $$patch to $(ECO2_SRC)"; \
+		if ! (cd $(ECO2_SRC) && patch -p1 --dry-run --batch --forward -F0 -i $(CURDIR)/$$patch > /dev/null); then \
+			rm -rf $(ECO2_SRC); \
+			echo "FAIL: $$patch does not apply cleanly after the patches before it"; exit 1; \
+		fi; \
+		(cd $(ECO2_SRC) && patch -p1 --batch --forward -F0 --no-backup-if-mismatch --silent -i $(CURDIR)/$$patch) || exit 1; \
+	done
+	@if [ -n "$$(find $(ECO2_SRC) -name '*.rej' -o -name '*.orig')" ]; then \
+		echo "FAIL: the patches left rejects in $(ECO2_SRC)"; exit 1; \
+	fi
+	@echo "PASS: $(ECO2_PATCHES) apply cleanly in order"
+
+eco2-bench: eco2-src
+	@$(MAKE) --no-print-directory eco-bench-run ECO_SRC=$(ECO2_SRC) ECO_BENCH_DIR=$(ECO2_DIR)/bench \
+		ECO_TESTS="$(ECO2_TESTS)"

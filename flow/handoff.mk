@@ -17,17 +17,12 @@ HANDOFF_TOP_GDS ?= build/wabash_tmr/wabash_tmr.gds
 HANDOFF_SLICE_TOML ?= signoff/tmr_slice.toml
 HANDOFF_TOP_TOML ?= signoff/wabash_tmr.toml
 
-# Zero-echo ECO layouts, as signoff/*_eco.toml name them. A level whose
-# folder does not exist is left out with a note.
+# ECO layouts, as signoff/*_eco.toml and *_eco2.toml name them. A level
+# whose folder does not exist is left out with a note.
 HANDOFF_ECO_SLICE_DIR ?= build/tmr_slice_eco
 HANDOFF_ECO_TOP_DIR ?= build/wabash_tmr_eco
-
-# Runs in runs/ that made and judged each layout. Name the new runs here
-# when a layout is rebuilt.
-HANDOFF_SLICE_RUNS ?= slice-13 slice-14
-HANDOFF_TOP_RUNS ?= top-15
-HANDOFF_ECO_SLICE_RUNS ?= slice-15
-HANDOFF_ECO_TOP_RUNS ?= top-16
+HANDOFF_ECO2_SLICE_DIR ?= build/tmr_slice_eco2
+HANDOFF_ECO2_TOP_DIR ?= build/wabash_tmr_eco2
 
 .PHONY: handoff
 
@@ -37,8 +32,7 @@ handoff:
 		HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_TOP_ODB=$(HANDOFF_TOP_ODB) HANDOFF_TOP_GDS=$(HANDOFF_TOP_GDS) \
 		HANDOFF_SLICE_TOML=$(HANDOFF_SLICE_TOML) HANDOFF_TOP_TOML=$(HANDOFF_TOP_TOML) \
 		HANDOFF_ECO_SLICE_DIR=$(HANDOFF_ECO_SLICE_DIR) HANDOFF_ECO_TOP_DIR=$(HANDOFF_ECO_TOP_DIR) \
-		HANDOFF_SLICE_RUNS="$(HANDOFF_SLICE_RUNS)" HANDOFF_TOP_RUNS="$(HANDOFF_TOP_RUNS)" \
-		HANDOFF_ECO_SLICE_RUNS="$(HANDOFF_ECO_SLICE_RUNS)" HANDOFF_ECO_TOP_RUNS="$(HANDOFF_ECO_TOP_RUNS)" \
+		HANDOFF_ECO2_SLICE_DIR=$(HANDOFF_ECO2_SLICE_DIR) HANDOFF_ECO2_TOP_DIR=$(HANDOFF_ECO2_TOP_DIR) \
 		scripts/handoff.sh
 
 # Run the target on its bad inputs: each run must fail and name the fault

@@ -23,36 +23,59 @@ for tool in openroad python3 sha256sum; do
 done
 
 # Levels to package, one line each:
-# design level database GDS sign-off configuration views runs
+# design level database GDS sign-off configuration views
 levels=()
 levels+=("frozen tmr_slice ${HANDOFF_SLICE_ODB:-build/tmr_slice/11_final.odb}
  ${HANDOFF_SLICE_GDS:-build/tmr_slice/tmr_slice.gds} ${HANDOFF_SLICE_TOML:-signoff/tmr_slice.toml}
- ${HANDOFF_VIEWS:-build/tmr_slice/views} ${HANDOFF_SLICE_RUNS-slice-13 slice-14}")
+ ${HANDOFF_VIEWS:-build/tmr_slice/views}")
 levels+=("frozen wabash_tmr ${HANDOFF_TOP_ODB:-build/wabash_tmr/final.odb}
  ${HANDOFF_TOP_GDS:-build/wabash_tmr/wabash_tmr.gds} ${HANDOFF_TOP_TOML:-signoff/wabash_tmr.toml}
- ${HANDOFF_VIEWS:-build/tmr_slice/views} ${HANDOFF_TOP_RUNS-top-15}")
+ ${HANDOFF_VIEWS:-build/tmr_slice/views}")
 
-# Add the ECO's levels whose layouts exist
+# Add the ECOs' levels whose layouts exist
 notes=()
-eco_slice=${HANDOFF_ECO_SLICE_DIR:-build/tmr_slice_eco}
-eco_top=${HANDOFF_ECO_TOP_DIR:-build/wabash_tmr_eco}
-if [ -d "$eco_slice" ]; then
-    levels+=("eco tmr_slice $eco_slice/final.odb $eco_slice/tmr_slice.gds signoff/tmr_slice_eco.toml
-     $eco_slice/views ${HANDOFF_ECO_SLICE_RUNS:-}")
-else
-    notes+=("ECO slice left out: no $eco_slice (the ECO's slice layout is not built)")
-fi
-if [ -d "$eco_top" ]; then
-    [ -d "$eco_slice" ] || fail "$eco_top exists but $eco_slice does not, so the ECO top has no slice views"
-    levels+=("eco wabash_tmr $eco_top/final.odb $eco_top/wabash_tmr.gds signoff/wabash_tmr_eco.toml
-     $eco_slice/views ${HANDOFF_ECO_TOP_RUNS:-}")
-else
-    notes+=("ECO top left out: no $eco_top (the ECO's top layout is not built)")
-fi
+add_eco() {
+    local design=$1 slice=$2 top=$3 suffix=$4
+    if [ -d "$slice" ]; then
+        levels+=("$design tmr_slice $slice/final.odb $slice/tmr_slice.gds signoff/tmr_slice_$suffix.toml $slice/views")
+    else
+        notes+=("$design slice left out: no $slice (its layout is not built)")
+    fi
+    if [ -d "$top" ]; then
+        [ -d "$slice" ] || fail "$top exists but $slice does not, so that top has no slice views"
+        levels+=("$design wabash_tmr $top/final.odb $top/wabash_tmr.gds signoff/wabash_tmr_$suffix.toml $slice/views")
+    else
+        notes+=("$design top left out: no $top (its layout is not built)")
+    fi
+}
+add_eco eco ${HANDOFF_ECO_SLICE_DIR:-build/tmr_slice_eco} ${HANDOFF_ECO_TOP_DIR:-build/wabash_tmr_eco} eco
+add_eco eco2 ${HANDOFF_ECO2_SLICE_DIR:-build/tmr_slice_eco2} ${HANDOFF_ECO2_TOP_DIR:-build/wabash_tmr_eco2} eco2
 for note in "${notes[@]}"; do
     say "note: $note"
 done
 
+# Give the verdict of a level's last sign-off run, and whether that run
+# judged the database as it is now
+verdict_of() {
+    python3 - "$1" "$2" <<'PY'
+import json
+import os
+import sys
+toml, odb = sys.argv[1], sys.argv[2]
+name = os.path.splitext(os.path.basename(toml))[0]
+report = f"build/signoff/{name}/report.json"
+if not os.path.isfile(report):
+    print(f"no sign-off run in build/signoff/{name}")
+    sys.exit(0)
+with open(report) as handle:
+    data = json.load(handle)
+verdict = data.get("verdict") or "no verdict in the report"
+options = " with --release" if data.get("release") else ""
+when = os.path.getmtime(report)
+age = "after" if when > os.path.getmtime(odb) else "BEFORE"
+print(f"{verdict}{options} ({report}, written {age} the database)")
+PY
+}
 # Read each level's modes and their constraint files from its sign-off
 # configuration, as lines of: mode file...
 modes_of() {
@@ -81,7 +104,7 @@ need() {
 need "$platform/rcx_patterns.rules" "$platform/lib/NLDM/fakeram_256x128.lib" /opt/signoff/sdc.tcl
 declare -A mode_lines
 for entry in "${levels[@]}"; do
-    read -r design level odb gds toml views runs <<< "$(echo $entry)"
+    read -r design level odb gds toml views <<< "$(echo $entry)"
     need "$odb" "$gds" "$toml" "$views/tmr_slice_TT.lib"
     if [ "$level" = tmr_slice ]; then
         need "$views/tmr_slice.lef" "$views/tmr_slice_SS.lib" "$views/tmr_slice_FF.lib"
@@ -91,10 +114,6 @@ for entry in "${levels[@]}"; do
         mode_lines[$design/$level]=$lines
         need $(echo "$lines" | cut -d' ' -f2-)
     fi
-    for run in $runs; do
-        records=(runs/$run-*.rst)
-        [ ${#records[@]} -eq 1 ] && [ -f "${records[0]}" ] || missing+=("runs/$run-*.rst")
-    done
 done
 if [ ${#missing[@]} -ne 0 ]; then
     for file in "${missing[@]}"; do
@@ -123,7 +142,7 @@ for group in AO INVBUF OA SIMPLE SEQ; do
 done
 
 for entry in "${levels[@]}"; do
-    read -r design level odb gds toml views runs <<< "$(echo $entry)"
+    read -r design level odb gds toml views <<< "$(echo $entry)"
     dir=$work/$design/$level
     mkdir -p "$dir"
     say "$design $level from $odb"
@@ -205,22 +224,14 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
     echo "tmr_slice. Both levels are in ASAP7, clocked at 1.176 ns (func) or"
     echo "10 ns (shift)."
     for entry in "${levels[@]}"; do
-        read -r design level odb gds toml views runs <<< "$(echo $entry)"
+        read -r design level odb gds toml views <<< "$(echo $entry)"
         echo
         title="$design/$level"
         echo "$title"
         printf '%*s\n' ${#title} '' | tr ' ' -
-        echo "Layout: $odb ($(date -u -r "$odb" '+%Y-%m-%d %H:%M UTC')) and $gds."
-        if [ -n "$runs" ]; then
-            echo "Runs that made and judged it:"
-            for run in $runs; do
-                echo "  $run: $(head -n 1 runs/$run-*.rst)"
-                verdict=$(grep -m 1 -h '^ *SIGNOFF ' runs/$run-*.rst | sed 's/^ *//')
-                [ -z "$verdict" ] || echo "      $verdict"
-            done
-        else
-            echo "No run record is named for it."
-        fi
+        echo "Layout: $odb ($(date -u -r "$odb" '+%Y-%m-%d %H:%M UTC')) and $gds,"
+        echo "built from commit $commit."
+        echo "Sign-off ($toml): $(verdict_of "$toml" "$odb")."
         echo "Modes and constraints, from $toml:"
         echo "${mode_lines[$design/$level]}" | sed 's/^\(\S*\) /  \1: /'
         echo

@@ -1,21 +1,28 @@
 #!/usr/bin/env bash
-# Full sign-off, in one of two scopes:
+# Full sign-off, in one of four scopes:
+#   all     everything below in one chain, each step started as soon as
+#           its inputs exist
 #   design  both frozen levels from a clean checkout: the slice's and the
 #           top's builds and sign-off runs with the release bars, flat
 #           timing, the own checks and the hand-off package
-#   eco     the late change: its bench, the ECO slice and ECO top, their
-#           sign-off runs, the ECO top's frozen comparison, flat timing of
-#           the ECO and the hand-off package with the ECO's levels. It
-#           builds the frozen levels first where build/ lacks them.
+#   eco     the zero-echo ECO (E1): its bench, the ECO slice and ECO top,
+#           their sign-off runs, the ECO top's frozen comparison and flat
+#           timing of the ECO
+#   eco2    the probe ECO (E2), in metal alone on E1's layouts, in the same
+#           steps
+# The ECO scopes build what they start from where build/ lacks it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-scope=${1:-design}
+scope=${1:-all}
 case $scope in
-    design) tag="" ;;
+    all) tag="" ;;
+    design) tag="_design" ;;
     eco) tag="_eco" ;;
-    *) echo "signoff_all: unknown scope '$scope' (design or eco)"; exit 2 ;;
+    eco2) tag="_eco2" ;;
+    *) echo "signoff_all: unknown scope '$scope' (all, design, eco or eco2)"; exit 2 ;;
 esac
+[ -x /usr/bin/time ] || { echo "signoff_all: FAIL: no /usr/bin/time to measure the steps' memory"; exit 2; }
 
 threads=${THREADS:-8}
 # Threads of the detailed route alone, at both levels. Its result does not
@@ -32,10 +39,12 @@ rm -f "$summary"
 # in subshells
 failures=build/signoff/summary${tag}_failed
 stepcount=build/signoff/summary${tag}_steps
-rm -f "$failures" "$stepcount"
-touch "$failures" "$stepcount"
+steptimes=build/signoff/summary${tag}_times.txt
+rm -f "$failures" "$stepcount" "$steptimes"
+touch "$failures" "$stepcount" "$steptimes"
 fail() {
     echo "$1" >> "$failures"
+    touch "$flags/$1.failed"
 }
 
 # Own checks of the frozen design and the pending key that holds each one's
@@ -77,10 +86,14 @@ run_step() {
     shift
     local log=$logs/$name.log
     local start=$SECONDS
-    echo "signoff_all: $name: $*"
-    "$@" > "$log" 2>&1
+    local started
+    started=$(date '+%T')
+    echo "signoff_all: $started $name: $*"
+    /usr/bin/time -f '%M' -o "$logs/$name.memory" "$@" > "$log" 2>&1
     status=$?
     minutes=$(((SECONDS - start + 30) / 60))
+    peak=$(awk '/^[0-9]+$/ {printf "%.1f GiB", $1 / 1048576}' "$logs/$name.memory" 2>/dev/null)
+    printf '%-31s %s %5d min  %s\n' "$name" "$started" "$minutes" "${peak:-unmeasured}" >> "$steptimes"
     echo "$name" >> "$stepcount"
 }
 
@@ -95,6 +108,7 @@ build_step() {
     else
         note "$name" FAIL "make $targets: exit $status, $(grep -E 'Error|ERROR' "$logs/$name.log" | tail -1 | cut -c1-200)"
         fail "$name"
+        return 1
     fi
 }
 
@@ -109,10 +123,12 @@ signoff_step() {
             note "$name" "$(echo "$verdict" | cut -d' ' -f2)" "$verdict ($minutes min)" ;;
         "")
             note "$name" FAIL "no verdict line, exit $status"
-            fail "$name" ;;
+            fail "$name"
+            return 1 ;;
         *)
             note "$name" FAIL "$verdict"
-            fail "$name" ;;
+            fail "$name"
+            return 1 ;;
     esac
 }
 
@@ -186,79 +202,179 @@ raise() {
     touch "$flags/$1"
 }
 await() {
-    while [ ! -f "$flags/$1" ]; do sleep 20; done
+    while [ ! -f "$flags/$1" ]; do
+        if [ -f "$flags/$1.failed" ]; then
+            note "${FUNCNAME[1]}" skipped "its remaining steps, since $1 failed"
+            return 1
+        fi
+        sleep 20
+    done
 }
 
-if [ "$scope" = design ]; then
-    # The gated-against-free miters read only the sources, so they run
-    # beside the slice's build, ahead of its detailed route
-    (
-        check_list "${source_checks[@]}"
-    ) &
-    source_branch=$!
+# Branches of the chain. Each runs its steps in order and raises a flag
+# when a step that others read has ended.
+source_checks_branch() {
+    check_list "${source_checks[@]}"
+}
 
-    # Build the slice's final database, GDS and views
+slice_branch() {
     build_step slice-build $make_command --no-print-directory slice-final slice-final-views \
-        THREADS="$threads" ROUTE_THREADS="$route_threads"
+        THREADS="$threads" ROUTE_THREADS="$route_threads" || return 1
+    raise slice-build
+    signoff_step slice-signoff signoff run signoff/tmr_slice.toml --release \
+        --out build/signoff/tmr_slice -j "$threads" || return 1
+    raise slice-signoff
+}
 
-    # Three branches side by side, each step waiting only for what it reads:
-    # - the top's build, which takes the top's own thread count (six at
-    #   eight or more) but ROUTE_THREADS in its detailed route, and its
-    #   sign-off, which reads the slice's report, then flat timing of both
-    #   levels;
-    # - the slice's sign-off;
-    # - the idle-power check, the longest own check, once the top is built.
-    # The other own checks run here once the top is built.
-    (
-        build_step top-build $make_command --no-print-directory top-final THREADS="$threads" \
-            ROUTE_THREADS="$route_threads"
-        raise top-build
-        await slice-signoff
-        signoff_step top-signoff signoff run signoff/wabash_tmr.toml --release \
-            --out build/signoff/wabash_tmr -j "$threads"
-        raise top-signoff
-        flat build/flat tmr_slice wabash_tmr flat-timing flat_timing
-    ) &
-    top_branch=$!
-    (
-        signoff_step slice-signoff signoff run signoff/tmr_slice.toml --release \
-            --out build/signoff/tmr_slice -j "$threads"
-        raise slice-signoff
-    ) &
-    slice_branch=$!
-    (
-        await top-build
-        check_list check-idle-power:idle_power
-    ) &
-    power_branch=$!
+# The top's build takes the top's own thread count (six at eight or more)
+# but ROUTE_THREADS in its detailed route. Its sign-off reads the slice's.
+top_branch() {
+    await slice-build || return 1
+    build_step top-build $make_command --no-print-directory top-final THREADS="$threads" \
+        ROUTE_THREADS="$route_threads" || return 1
+    raise top-build
+    await slice-signoff || return 1
+    signoff_step top-signoff signoff run signoff/wabash_tmr.toml --release \
+        --out build/signoff/wabash_tmr -j "$threads" || return 1
+    raise top-signoff
+    flat build/flat tmr_slice wabash_tmr flat-timing flat_timing
+}
 
-    await top-build
+# The idle-power check, the longest own check, in a branch of its own
+power_branch() {
+    await top-build || return 1
+    check_list check-idle-power:idle_power
+}
+
+own_checks_branch() {
+    await top-build || return 1
     check_step check-databases "" $make_command --no-print-directory check-databases
     check_list "${checks[@]}"
-    wait $source_branch $top_branch $slice_branch $power_branch
-else
-    # The late change's bench reads only the sources; the ECO slice waits
-    # for it, so that a wrong change stops before its layout
-    build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
-    build_step eco-slice-build $make_command --no-print-directory slice-eco THREADS="$threads"
-    (
-        signoff_step eco-slice-signoff signoff run signoff/tmr_slice_eco.toml --release \
-            --out build/signoff/tmr_slice_eco -j "$threads"
-        raise eco-slice-signoff
-    ) &
-    slice_branch=$!
+}
 
-    # The ECO top, built from the frozen top and the ECO slice's views. Its
-    # sign-off runs without the release bars, since its frozen check is an
-    # open tool item in signoff/pending.
-    build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads"
+# The ECO benches read only the sources, so that a wrong change stops
+# before its layout
+bench_branch() {
+    build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads" || return 1
+    raise eco-bench
+    build_step eco2-bench $make_command --no-print-directory eco2-bench THREADS="$threads" || return 1
+    raise eco2-bench
+}
+
+# E1 on the routed slice, then its sign-off with the release bars
+eco_slice_branch() {
+    await slice-build || return 1
+    await eco-bench || return 1
+    build_step eco-slice-build $make_command --no-print-directory slice-eco THREADS="$threads" || return 1
+    raise eco-slice-build
+    signoff_step eco-slice-signoff signoff run signoff/tmr_slice_eco.toml --release \
+        --out build/signoff/tmr_slice_eco -j "$threads" || return 1
+    raise eco-slice-signoff
+}
+
+# E2 in metal alone on the E1 slice, then its sign-off with the release bars
+eco2_slice_branch() {
+    await eco-slice-build || return 1
+    await eco2-bench || return 1
+    build_step eco2-slice-build $make_command --no-print-directory slice-eco2 THREADS="$threads" || return 1
+    raise eco2-slice-build
+    signoff_step eco2-slice-signoff signoff run signoff/tmr_slice_eco2.toml --release \
+        --out build/signoff/tmr_slice_eco2 -j "$threads" || return 1
+    raise eco2-slice-signoff
+}
+
+# The ECO tops keep the frozen top's instances and wires on the ECO slices'
+# views. Their sign-off runs go without the release bars, since their frozen
+# checks are open tool items in signoff/pending. They wait for the run
+# before them, which holds the machine's memory to two top sign-off runs.
+eco_top_branch() {
+    await top-build || return 1
+    await eco-slice-build || return 1
+    build_step eco-top-build $make_command --no-print-directory top-eco-layout THREADS="$threads" || return 1
     check_list check-eco-top-frozen:
-    await eco-slice-signoff
+    raise eco-top-build
+    await eco-slice-signoff || return 1
+    await top-signoff || return 1
     signoff_step eco-top-signoff signoff run signoff/wabash_tmr_eco.toml \
-        --out build/signoff/wabash_tmr_eco -j "$threads"
+        --out build/signoff/wabash_tmr_eco -j "$threads" || return 1
+    raise eco-top-signoff
     flat build/flat_eco tmr_slice_eco wabash_tmr_eco flat-timing-eco flat_timing_eco
-    wait $slice_branch
-fi
+}
+
+eco2_top_branch() {
+    await eco-top-build || return 1
+    await eco2-slice-build || return 1
+    build_step eco2-top-build $make_command --no-print-directory top-eco2-layout THREADS="$threads" || return 1
+    check_list check-eco2-top-frozen:
+    await eco2-slice-signoff || return 1
+    if [ "$scope" = all ]; then
+        await eco-slice-signoff || return 1
+        await top-signoff || return 1
+    fi
+    signoff_step eco2-top-signoff signoff run signoff/wabash_tmr_eco2.toml \
+        --out build/signoff/wabash_tmr_eco2 -j "$threads" || return 1
+    flat build/flat_eco2 tmr_slice_eco2 wabash_tmr_eco2 flat-timing-eco2 flat_timing_eco2
+}
+
+# Raise the flags of what an ECO scope starts from, building it where
+# build/ lacks it
+prior() {
+    local flag=$1
+    shift
+    if [ -n "${1:-}" ]; then
+        build_step "$flag" $make_command --no-print-directory "$@" THREADS="$threads" \
+            ROUTE_THREADS="$route_threads" || return 1
+    fi
+    raise "$flag"
+}
+
+branches=()
+start_branch() {
+    "$@" &
+    branches+=($!)
+}
+case $scope in
+    all)
+        start_branch source_checks_branch
+        start_branch bench_branch
+        start_branch slice_branch
+        start_branch top_branch
+        start_branch power_branch
+        start_branch own_checks_branch
+        start_branch eco_slice_branch
+        start_branch eco2_slice_branch
+        start_branch eco_top_branch
+        start_branch eco2_top_branch
+        ;;
+    design)
+        start_branch source_checks_branch
+        start_branch slice_branch
+        start_branch top_branch
+        start_branch power_branch
+        start_branch own_checks_branch
+        ;;
+    eco)
+        prior slice-build slice-final slice-final-views
+        raise slice-signoff
+        prior top-build top-final
+        raise top-signoff
+        build_step eco-bench $make_command --no-print-directory eco-bench THREADS="$threads"
+        raise eco-bench
+        start_branch eco_slice_branch
+        start_branch eco_top_branch
+        ;;
+    eco2)
+        prior slice-build slice-final slice-final-views
+        prior top-build top-final
+        prior eco-slice-build slice-eco
+        prior eco-top-build top-eco-layout
+        build_step eco2-bench $make_command --no-print-directory eco2-bench THREADS="$threads"
+        raise eco2-bench
+        start_branch eco2_slice_branch
+        start_branch eco2_top_branch
+        ;;
+esac
+wait "${branches[@]}"
 
 # Collect the hand-off package, with the ECO's levels where they are built
 build_step handoff $make_command --no-print-directory handoff

@@ -1,0 +1,84 @@
+{
+  "top": "tmr_slice",
+  "files": [
+    "build/eco2/src/rtl/tmr_slice.v",
+    "build/eco2/src/rtl/tmr_slice_ingress.v",
+    "build/eco2/src/rtl/tmr_bank_arbiter.v",
+    "build/eco2/src/rtl/tmr_update_pipe.v",
+    "build/eco2/src/rtl/tmr_sweep.v",
+    "build/eco2/src/rtl/tmr_expiry_queue.v",
+    "build/eco2/src/rtl/tmr_clock_gate.v",
+    "build/eco2/src/rtl/tmr_sram_256x128.v",
+    "build/eco2/src/rtl/tmr_forward_match.v",
+    "build/eco2/src/rtl/tmr_row_forward.v",
+    "build/eco2/src/rtl/tmr_deadline_order.v",
+    "build/eco2/src/rtl/tmr_earliest4.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wabash_tmr_tb",
+    "files": [
+      "build/eco2/src/rtl/tmr_config.v",
+      "build/eco2/src/rtl/tmr_event_ingress.v",
+      "build/eco2/src/rtl/tmr_event_steer.v",
+      "build/eco2/src/rtl/tmr_expiry_buffer.v",
+      "build/eco2/src/rtl/tmr_expiry_egress.v",
+      "build/eco2/src/rtl/tmr_expiry_merge.v",
+      "build/eco2/src/rtl/tmr_spine_station.v",
+      "build/eco2/src/rtl/tmr_ts_broadcast.v",
+      "build/eco2/src/rtl/wabash_tmr.v",
+      "build/eco2/src/tb/tmr_ref_model.sv",
+      "build/eco2/src/tb/wabash_tmr_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.gen_slice[0].slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=slice_banks",
+      "+test=slice_onebank",
+      "+test=slice_oneconn",
+      "+test=idle",
+      "+test=reset",
+      "+test=config",
+      "+test=karn",
+      "+test=storm",
+      "+test=bursts",
+      "+test=cases",
+      "+test=random",
+      "+test=probe"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco2/src/tb/tmr_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmr_slice/config.mk",
+    "sdc": [
+      "constraints/tmr_slice.sdc",
+      "constraints/tmr_slice_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
