@@ -375,9 +375,9 @@ Each level's files are in a folder of its own, ``frozen/tmr_slice`` and
      - The mode's files as the level's sign-off configuration lists them,
        in that order, behind ``set ::SIGNOFF_MODE`` and the mode
    * - ``README.txt``
-     - What each file is, and the databases and runs it came from
-     - Written by ``make handoff``, with the commit and the run records
-       named in ``flow/handoff.mk``
+     - What each file is, the database it came from, the commit that
+       built it and the verdict of that database's last sign-off run
+     - Written by ``make handoff`` from ``build/signoff/<name>/report.json``
    * - ``MANIFEST.sha256``
      - Every file with its size and SHA-256
      - Written by ``make handoff``
@@ -396,9 +396,11 @@ it reads them, so that the tree is propagated. Without that setting the
 budgets count from the ideal clock edge.
 
 The package's layouts are those of the clock-gated RTL (Wabash-TMR
-specification, Clock gating and idle): slice runs 13 and 14 and top run
-15, which ``flow/handoff.mk`` names. When a level is laid out again, name
-its new runs there and write the package again.
+specification, Clock gating and idle). For each level the package's
+``README.txt`` gives the verdict of the last sign-off run in
+``build/signoff`` and says whether that run is newer than the database it
+packs, so a package written from a layout that was not judged again shows
+it.
 
 Late change
 -----------
@@ -426,6 +428,27 @@ of every cell against the frozen final database of each level.
 ``eco/tmr_slice`` and ``eco/wabash_tmr`` to the package with the same
 files. A level whose ECO folder does not exist is left out, with a note in
 the target's output and in the package's ``README.txt``.
+
+Second late change
+------------------
+
+The second change, in which a zero-window probe disarms the delayed-ACK
+timer (Wabash-TMR specification, ECO E2. A zero-window probe answers a
+delayed ACK), was made in metal alone on the E1 slice. Spare gates that
+were already placed among the update pipeline's cells take the new rule
+in front of the register of the ``arm_ack`` bit, and no cell, filler or
+tap is added, removed or moved. The slice's abstract is the E1 slice's,
+and so the frozen one, byte for byte.
+
+Its database is ``build/tmr_slice_eco2/final.odb``, built from the
+sources with both patches, ``eco/zero_echo.patch`` and then
+``eco/probe_ack.patch`` (``make eco2-src`` writes that copy to
+``build/eco2/src``). The block on it is ``build/wabash_tmr_eco2/final.odb``.
+``make eco2-layout`` builds both from the E1 layouts, their sign-off
+configurations are ``signoff/tmr_slice_eco2.toml`` and
+``signoff/wabash_tmr_eco2.toml``, and ``make handoff`` adds
+``eco2/tmr_slice`` and ``eco2/wabash_tmr`` to the package. These are the
+views to integrate, since they carry both changes.
 
 Estimates
 ---------

@@ -1598,8 +1598,9 @@ earlier run and fails this case.
 Layout
 ~~~~~~
 
-``make eco-layout`` builds both ECO layouts from the frozen ones, and
-``make signoff-eco`` builds and signs them off, with the frozen design
+``make eco-layout`` builds both ECO layouts from the frozen ones.
+``make signoff`` builds and signs them off with the frozen design and E2,
+and ``make signoff-eco`` does so for E1 alone, with the frozen design
 built first where the build folder lacks it.
 
 .. list-table::
@@ -1694,8 +1695,10 @@ The patch adds the ``probe`` run to the testbench with these cases:
      - The timer is disarmed, as with either flag alone
    * - ``TRANSMIT`` with ``PROBE`` on a closed connection
      - Nothing changes
-   * - ``TRANSMIT`` with ``PROBE`` in the cycle in which the sweep's rearm
-       of the same row issues with the delayed-ACK timer due
+   * - ``TRANSMIT`` with ``PROBE`` that waits to issue while the sweep's
+       rearm of the same row issues with the delayed-ACK timer due (two
+       operations on one row issue at least six cycles apart, so this is
+       the closest they meet), in either order
      - Either order stands, as for any event and rearm: the timer ends
        disarmed and is reported at most once
    * - ``TRANSMIT`` with ``PROBE`` followed in the next cycle by a
@@ -1707,6 +1710,13 @@ The patch adds the ``probe`` run to the testbench with these cases:
 
 Run against the E1 RTL alone, the cases that disarm the timer with
 ``PROBE`` alone fail, and the others pass.
+
+The patch also changes one case of the ``karn`` run. The case
+``intervals_in_every_slice`` armed the delayed-ACK timer with a
+``SEGMENT`` and then sent a ``TRANSMIT`` with ``PROBE``, after which it
+expected the delayed ACK to expire. From E2 on that probe disarms it, so
+the case now sends the ``TRANSMIT`` first and the ``SEGMENT`` after it,
+which arms the same four timers at the same deadlines.
 
 Layout
 ~~~~~~

@@ -48,6 +48,16 @@ routed again, and the top kept whole on the ECO slice's views. See the
 table for their sign-off. `signoff/pending` lists every open item with its
 figure.
 
+## Releases
+
+Each release names the commit that its run built from a clean checkout and
+the commit that holds the run's record. The verdicts are sign-off's, with
+the release bars (`--release`) where the table says so.
+
+| Release | Commit built | Record | Run | Frozen slice / top | E1 slice / top | E2 slice / top |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
+
 ## Targets and results
 
 Each figure names the run that made it and its commit. `runs/table.csv` lists every run, the records are in `runs/`, and
@@ -88,8 +98,8 @@ needs `python3-docutils`.
 | Command | What it does |
 | --- | --- |
 | `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, both gated-against-free miters, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
-| `make signoff` | Both frozen levels from a clean checkout to GDS, their sign-off runs with the release bars (`--release`), flat timing of both, the project's own checks with their bad inputs and the hand-off package, with a summary in `build/signoff/summary.txt` |
-| `make signoff-eco` | The late change: its bench, the ECO slice and the ECO top, their sign-off runs (the ECO slice's with the release bars), the ECO top's frozen comparison, flat timing of the ECO and the hand-off package with the ECO's levels, with a summary in `build/signoff/summary_eco.txt`; it builds the frozen levels first where `build/` lacks them |
+| `make signoff` | Every level from a clean checkout to GDS: the frozen design, the late change E1 and the metal-only change E2, their sign-off runs (with the release bars, `--release`, but for the two ECO tops), flat timing of each pair of levels, the project's own checks with their bad inputs and the hand-off package, in one chain with a summary in `build/signoff/summary.txt` and each step's time and peak memory in `build/signoff/summary_times.txt` |
+| `make signoff-design`, `make signoff-eco`, `make signoff-eco2` | One scope of the chain alone: the frozen design, E1 or E2, each with a summary of its own (`summary_design.txt`, `summary_eco.txt`, `summary_eco2.txt`); an ECO scope builds what it starts from where `build/` lacks it |
 | `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
 | `make top-final` | The top from synthesis through its ECO to its routed database and GDS, on the routed slice's views (run the slice's targets first) |
 | `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
@@ -98,7 +108,9 @@ needs `python3-docutils`.
 | `make slice-eco-synth slice-eco-edit` | The late change's functional edit on the routed slice, up to the placed edit and its equivalence proof (`SLICE_ECO_STOP=placed`) |
 | `make slice-eco-round` | An ECO round on the routed slice: an edit (hold repair by default), then only the changed nets routed again |
 | `make eco-layout` | The late change's layouts: `make slice-eco` (the edit, its proof, the changed nets routed, fill, GDS and views in `build/tmr_slice_eco`) and `make top-eco-layout` (the frozen top on the ECO slice's views, in `build/wabash_tmr_eco`) |
-| `make handoff` | The hand-off package under `build/handoff/`: GDS, the slice's LEF and Liberty, netlists, SPEF, SDC by mode, with a manifest |
+| `make eco2-src`, `make eco2-bench` | The metal-only change E2: a copy under `build/eco2/src` with `eco/zero_echo.patch` and then `eco/probe_ack.patch` applied, and its bench |
+| `make eco2-layout` | E2's layouts: `make slice-eco2` (the changed cone on free spare gates of the E1 slice, its proof, the changed nets routed, GDS and views in `build/tmr_slice_eco2`, with no cell added, removed or moved) and `make top-eco2-layout` (the E1 top on the E2 slice's views, in `build/wabash_tmr_eco2`) |
+| `make handoff` | The hand-off package under `build/handoff/`: for each design built (frozen, E1, E2) the GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode, with a manifest and the sign-off verdict of each database |
 | `make model` | The two Murphi models (about eight minutes) |
 | `make survivor-proofs` | Equivalence proofs of three mutant survivors and the bench measurement of the fourth, each beside a bad input (about 30 minutes beside a chip build) |
 
