@@ -48,3 +48,4 @@ release-07,ad307c8,wabash_tmr,signoff,2.5,0,1.2,0,0,,"same run: top build 44 min
 release-07,ad307c8,tmr_slice_eco,eco-signoff,47.5,0,0.8,0,0,,"make signoff-eco after make signoff in the same checkout (20:57 to 23:04): ECO bench 28 min, ECO slice 33 min (2 cells added, 72 nets routed again), signoff --release SIGNOFF PASS (30 passed) in 15 min, 15.02 mW"
 release-07,ad307c8,wabash_tmr_eco,eco-signoff,2.5,0,1.2,0,0,,"same run: ECO top 2 min, byte for byte the frozen top (check-eco-top-frozen pass, bad input refused); signoff without --release SIGNOFF OPEN (29 passed; open: frozen and goals, tool rows) in 36 min, 129.68 mW; flat timing of the ECO PASS; hand-off package with both designs"
 idle-power-side-by-side,d9301f6,wabash_tmr,own-checks,,,,,,,"idle-power check with its two bench builds side by side, on release run 7's final databases at THREADS=4 beside the ECO slice build, with this record's change to the check on top of d9301f6: 53 min against 82, the same 11.4% (6.181 of 54.035 mW) and the same report lines"
+top-17,0c92029,wabash_tmr,signoff,9.4,0,4.9,0,0,,"0c92029 with this record's tree-stage change: shared gates that feed the root column's enable cones copied beside the root (10 copies; slice_rst_n's AND for station 0); tree -9.4 to +4.5 ps, groute +3.5 to +3.1 (gate paths +10 to +13 ps); clock-branch ECO 4 swaps instead of 23; sign-off SIGNOFF PASS 30 passed: setup +9.4, hold FF +4.9 / TT +12.5, port skew 38.7 ps, 129.73 mW"

@@ -261,9 +261,12 @@ bench_branch() {
     raise eco2-bench
 }
 
-# E1 on the routed slice, then its sign-off with the release bars
+# E1 on the routed slice, then its sign-off with the release bars. Its
+# router takes about 17 GB and the top's about 23 GB, so it waits for the
+# top's build, and E2's round waits for it in turn.
 eco_slice_branch() {
     await slice-build || return 1
+    [ "$scope" != all ] || await top-build || return 1
     await eco-bench || return 1
     build_step eco-slice-build $make_command --no-print-directory slice-eco THREADS="$threads" || return 1
     raise eco-slice-build

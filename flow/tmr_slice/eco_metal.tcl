@@ -126,8 +126,12 @@ proc eco_inst {name} {
   }
   return [dict get $inst_by_name $name]
 }
+set net_by_name {}
+foreach net [$block getNets] {
+  dict set net_by_name [string map {/ . \\ ""} [$net getName]] $net
+}
 proc eco_net {reference} {
-  global block
+  global block net_by_name
   lassign $reference kind name pin
   switch $kind {
     new {
@@ -135,6 +139,12 @@ proc eco_net {reference} {
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
       }
+    }
+    net {
+      if {![dict exists $net_by_name $name]} {
+        error "eco-metal: no net $name in the database"
+      }
+      set net [dict get $net_by_name $name]
     }
     pin {
       set net [[[eco_inst $name] findITerm $pin] getNet]
@@ -271,6 +281,29 @@ if {[info exists ::env(SLICE_ECO_END_ITER)]} {
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
 set violations [drt::detailed_route_num_drvs]
 puts "eco-metal: $violations violations after detailed routing"
+
+# Sort the router's markers into those on changed nets and the rest
+set markers 0
+set on_changed 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> net_name]
+          && [dict exists $changed_names [string map {\\ ""} $net_name]]} {
+        incr on_changed
+        puts "eco-metal: marker on changed net $net_name"
+        break
+      }
+    }
+  }
+  close $handle
+}
+puts "eco-metal: $on_changed of $markers markers touch a changed net"
 if {$violations != 0} {
   error "eco-metal: $violations routing violations left, see $drc_report"
 }

@@ -130,6 +130,38 @@ proc port_source {iterm} {
   return {}
 }
 
+# Follow a net back through buffers to the net that the first other cell
+# drives, or to a port buffer's output
+proc chain_head {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set upstream [[$inst findITerm A] getNet]
+    if {$upstream eq "NULL" || [llength [$upstream getBTerms]]} {
+      return $net
+    }
+    set net $upstream
+  }
+}
+
+# Distances between cells, and from a cell to the root column
+proc cell_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc root_distance {inst} {
+  global cone_x root_row_y
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - $cone_x) + abs($y - $root_row_y)}]
+}
+
 # Move the gates of the spine stations and the timestamp stage into a
 # column beside the root, so that a gated branch stops its buffers too,
 # with the cells that only compute its enable. The gates of the units at
@@ -186,6 +218,51 @@ foreach gate $gates {
       }
       puts "top-cts: fed [$cell getName]/[[$input getMTerm] getName] from [$port_net getName]"
       remove_unread $old_net
+    }
+  }
+  # Copy a shared gate that feeds the cone into the column, fed from the
+  # heads of its inputs' buffer chains, where that saves 100 um or more of
+  # the longest trip through it. The AND of slice_rst_n with slice 0's
+  # expiry valid sat at slice 0's pin, so the reset went 400 um down the
+  # spine and the AND's output back up to station 0's gate.
+  foreach cell [concat $cone [list $gate]] {
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK"} continue
+      set net [$input getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set shared [$driver getInst]
+      set master [$shared getMaster]
+      if {[$master isBlock] || [$master isSequential] || [lsearch $cone $shared] >= 0
+          || [regexp {^(BUF|INV|TIE|ICG)} [$master getName]]} continue
+      set through 0
+      set direct 0
+      foreach pin [$shared getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set head [[chain_head [$pin getNet]] getFirstOutput]
+        if {$head eq "NULL"} continue
+        set through [expr {max($through, [cell_distance [$head getInst] $shared])}]
+        set direct [expr {max($direct, [root_distance [$head getInst]])}]
+      }
+      set distance [root_distance $shared]
+      if {$direct > $through + $distance - [ord::microns_to_dbu 100.0]} continue
+      set name [string map {/ _ [ _ ] _ . _ \\ {}} [$shared getName]]_root_copy
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin [$shared getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [chain_head [$pin getNet]]
+        }
+      }
+      set copied [odb::dbNet_create $block ${name}_out]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copied
+      $input disconnect
+      $input connect $copied
+      $copy setLocation $cone_x [expr {$root_row_y + $offset}]
+      $copy setPlacementStatus PLACED
+      puts [format "top-cts: copied %s (%s) to the root for %s/%s, longest trip %.0f um instead of %.0f" \
+        [$shared getName] [$master getName] [$cell getName] [[$input getMTerm] getName] \
+        [ord::dbu_to_microns $direct] [ord::dbu_to_microns [expr {$through + $distance}]]]
     }
   }
   $gate setLocation $column_x [expr {$root_row_y + $offset}]
