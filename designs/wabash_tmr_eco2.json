@@ -51,12 +51,11 @@
       "+test=idle",
       "+test=reset",
       "+test=config",
-      "+test=karn",
+      "+test=karn +then=probe",
       "+test=storm",
       "+test=bursts",
       "+test=cases",
-      "+test=random",
-      "+test=probe"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

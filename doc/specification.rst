@@ -1678,7 +1678,10 @@ reference model's rule and the testbench. The E1 targets stay as they are.
 Verification
 ~~~~~~~~~~~~
 
-The patch adds the ``probe`` run to the testbench with these cases:
+The patch adds the ``probe`` run to the testbench with the cases below.
+Sign-off takes at most twelve runs of a bench, so the designs' list runs
+it after ``karn`` in the same simulation (``+test=karn +then=probe``),
+with a reset between them; ``+test=probe`` runs it alone.
 
 .. list-table::
    :header-rows: 1
@@ -1726,8 +1729,11 @@ synthesizes the E1+E2 sources, finds the register whose input cone
 differs, and builds the new cone from the free spare gates among the U1
 cells, composed from the spare types present where none has the exact
 function. No cell is added, removed, resized or moved, taps and fillers
-included, so only wires and vias change. The changed nets are then routed,
-and the GDS and the slice's views at SS, TT and FF are written in
+included, so only wires and vias change. The changed nets are then routed
+with the clock tree's non-default rules taken off the clock nets for the
+router and put back with those nets' own wires afterwards, since the
+router, reading a routed database back, checks the pieces that it tapered
+near the pins at the rule's doubled spacing. The GDS and the slice's views at SS, TT and FF are written in
 ``build/tmr_slice_eco2``. The top is assembled on the E2 slice's views
 without moving any instance or top-level pin, as for E1, in
 ``build/wabash_tmr_eco2``.

@@ -38,15 +38,16 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
  
    // ports
    logic clk;
-@@ -79,6 +80,7 @@
+@@ -79,6 +80,8 @@
    // run control
    string test_name;
    string only_case;
 +  string probe_case;
++  string then_test;
    bit failed;
    int trace_conn;
    bit lost_off;
-@@ -146,6 +148,18 @@
+@@ -146,6 +149,18 @@
    logic [21:0] last_now_s [CONNS];
    int unsigned last_word [CONNS];
  
@@ -65,7 +66,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
    // gate watch: the slices' root gates, then the top's edge-unit gates
    localparam int ROOT_GATES = 8;
    localparam int WATCHED_GATES = ROOT_GATES + 7;
-@@ -237,6 +251,18 @@
+@@ -237,6 +252,18 @@
      return event_word(TRANSMIT, conn, transmit_flags(), $urandom);
    endfunction
  
@@ -84,7 +85,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
    function automatic logic [31:0] small_value(logic [7:0] addr);
      case (addr)
        A_RTO_MIN: return 32'($urandom_range(1, 40));
-@@ -283,6 +309,7 @@
+@@ -283,6 +310,7 @@
      if (gen_idle_pct != 0 && $urandom_range(0, 99) < gen_idle_pct) return 0;
      case (gen_mode[stream])
        GEN_POOL: w = traffic_word(pool[$urandom_range(0, pool.size() - 1)]);
@@ -92,7 +93,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
        GEN_ANY: w = traffic_word(13'($urandom));
        GEN_ROTATE: begin
          w = traffic_word(pool[rotate_index]);
-@@ -322,6 +349,20 @@
+@@ -322,6 +350,20 @@
      return w[95:92] >= SEGMENT && w[95:92] <= CLOSE;
    endfunction
  
@@ -113,7 +114,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
    // ------------------------------------------------------------------
    // Cycle step: check the outputs of this cycle, feed the model, and set
    // the inputs for the next cycle
-@@ -347,6 +388,8 @@
+@@ -347,6 +389,8 @@
        slice_words[data[31:29]]++;
        last_now_s[data[41:29]] = data[21:0];
        last_word[data[41:29]] = cycle;
@@ -122,7 +123,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
        if (model.ts_last.exists(data[21:0]) && cycle > model.ts_last[data[21:0]]) begin
          int unsigned age;
          age = cycle - model.ts_last[data[21:0]];
-@@ -418,11 +461,13 @@
+@@ -418,11 +462,13 @@
        if (take[0]) accept_cycle[0] = cycle;
        if (take[1]) accept_cycle[1] = cycle;
        if (take[0]) begin
@@ -136,7 +137,22 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
          model.accept(1, evt1_data, cycle, ts_value);
          accepted[1]++;
          if (is_event(evt1_data)) accepted_events++;
-@@ -1466,10 +1511,12 @@
+@@ -671,6 +717,14 @@
+     $display("expiry delay after the deadline: at most %0d cycles (connection %0d); by 32-cycle bins: %p",
+              model.delay_max, model.delay_conn, model.delay_hist);
+     $display("FIGURE cycles %0d", cycle);
++
++    // Hand over to a run that +then names, which resets the design first
++    if (then_test != "") begin
++      $display("cycle %0d: %s passed, %s follows", cycle, test_name, then_test);
++      test_name = then_test;
++      then_test = "";
++      return;
++    end
+     $display("BENCH PASS");
+     $finish;
+   endtask
+@@ -1466,10 +1520,12 @@
      $display("cycle %0d: intervals of 2^20 - 2 and 2^20 - 1 in every slice", cycle);
      use_registers(1, 32'hF_FFFE, 32'hF_FFFF, 12, 32'hF_FFFF, 32'hF_FFFF, 32'hF_FFFF);
      for (int s = 0; s < 8; s++) conns.push_back(conn_id(s, s % 4, 210));
@@ -150,7 +166,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
      end
      sync();
      now = 64'(ts_cur);
-@@ -1483,8 +1530,8 @@
+@@ -1483,8 +1539,8 @@
      for (int s = 0; s < 8; s++) conns.push_back(conn_id(s, (s + 1) % 4, 211));
      foreach (conns[i]) begin
        send(1, event_word(OPEN, conns[i], 8'h00, 32'd0));
@@ -160,7 +176,7 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
      end
      sync();
      now = 64'(ts_cur);
-@@ -1898,6 +1945,586 @@
+@@ -1898,6 +1954,606 @@
      end
    endtask
  
@@ -723,10 +739,10 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
 +  endfunction
 +
 +  task automatic run_probe();
-+    watchdog = 120000;
++    watchdog = cycle + 120000;
 +    start();
 +    use_registers(1, 100000, 50, 12, 40, 1000, 1000000);
-+    set_ts(100000);
++    if (ts_cur < 100000) set_ts(100000);
 +    lost_check_on = 1;
 +    model.apply_max = 24;
 +
@@ -744,10 +760,30 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
 +    finish_run();
 +  endtask
 +
++  // Start the run of a name
++  task automatic run_named(string name);
++    case (name)
++      "workload": run_workload();
++      "slice_banks": run_slice("slice_banks", 0.9);
++      "slice_onebank": run_slice("slice_onebank", 0.45);
++      "slice_oneconn": run_slice("slice_oneconn", 0.15);
++      "idle": run_idle();
++      "reset": run_reset();
++      "config": run_config();
++      "karn": run_karn();
++      "probe": run_probe();
++      "storm": run_storm();
++      "bursts": run_bursts();
++      "cases": run_cases();
++      "random": run_random();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
    task automatic run_storm();
      int unsigned words;
      int unsigned read_cycle;
-@@ -3604,7 +4231,13 @@
+@@ -3604,38 +4260,39 @@
      for (int c = 0; c < CONNS; c++) begin
        last_now_s[c] = '0;
        last_word[c] = 0;
@@ -762,7 +798,11 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
      model = new();
  
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-@@ -3615,6 +4248,8 @@
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    if (!$value$plusargs("then=%s", then_test)) then_test = "";
+     if (!$value$plusargs("trace=%d", trace_conn)) trace_conn = -1;
+     // Diagnosis only: leave unreported timers to the expiry checks
+     lost_off = $test$plusargs("lost_off");
      show_due = $test$plusargs("show_due");
      // Diagnosis only: run one clock-gating case in place of the test
      if (!$value$plusargs("only=%s", only_case)) only_case = "";
@@ -771,11 +811,31 @@ diff -ruN a/tb/wabash_tmr_tb.sv b/tb/wabash_tmr_tb.sv
      $display("wabash_tmr_tb: test %s, clock period %0.3f ns", test_name, period_ns);
      fork
        forever #(period_ns / 2.0) clk = ~clk;
-@@ -3630,6 +4265,7 @@
-       "reset": run_reset();
-       "config": run_config();
-       "karn": run_karn();
-+      "probe": run_probe();
-       "storm": run_storm();
-       "bursts": run_bursts();
-       "cases": run_cases();
+     join_none
+ 
+     if (only_case != "") run_gating(only_case);
+-    else case (test_name)
+-      "workload": run_workload();
+-      "slice_banks": run_slice("slice_banks", 0.9);
+-      "slice_onebank": run_slice("slice_onebank", 0.45);
+-      "slice_oneconn": run_slice("slice_oneconn", 0.15);
+-      "idle": run_idle();
+-      "reset": run_reset();
+-      "config": run_config();
+-      "karn": run_karn();
+-      "storm": run_storm();
+-      "bursts": run_bursts();
+-      "cases": run_cases();
+-      "random": run_random();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    else begin
++      string previous;
++      do begin
++        previous = test_name;
++        run_named(test_name);
++      end while (test_name != previous);
++    end
+   end
+ 
+ endmodule

@@ -15,10 +15,10 @@ start = "build/tmr_slice_eco/final.odb"
 keep = ["base_layers", "outline", "pins"]
 
 # The ECO's own targets: no cell added, removed, resized or moved, and
-# only the nets of the new cone rewired. The cone maps onto 10 spare gates,
-# which give 28 changed nets: their 10 outputs, the 10 tie nets that they
-# leave, the 7 register outputs that they read, and the old input net of
-# update/w_data[5], which loses its load.
+# only the nets of the new cone rewired. The cone maps onto 9 spare gates,
+# which give 26 changed nets: their 9 outputs, the 9 tie nets that they
+# leave, the 7 register outputs and named nets that they read, and the old
+# input net of update/w_data[5], which loses its load.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 26
 
 [[mode]]
 name = "func"

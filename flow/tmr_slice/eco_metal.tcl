@@ -273,6 +273,56 @@ puts "eco-metal: [dict size $changed_names] nets changed"
 
 # Route the changed nets globally, then in detail
 global_route -end_incremental -verbose -congestion_report_file $build_dir/reports/eco_metal_congestion.rpt
+
+# Take the clock tree's non-default rules off while the router works, and
+# put them back before the database is written. The router writes the
+# tapered pieces of such a net near its pins without the rule, and read
+# back it checks them at the rule's doubled spacing, which gave every
+# marker of the frozen routing read back (runs, slice-16).
+# The router then writes those nets back without the rule's marks in their
+# wires, so a copy of each wire is kept in a wire of no net, which the
+# router does not read, and put back once the nets' shapes are found
+# unchanged.
+proc wire_shapes {wire} {
+  set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  set paths {}
+  set path ""
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [lindex $opcodes [$decoder next]]
+    if {$opcode in {PATH JUNCTION SHORT VWIRE END_DECODE}} {
+      if {$path ne ""} {
+        lappend paths $path
+      }
+      if {$opcode eq "END_DECODE"} break
+      set path [list [[$decoder getLayer] getName]]
+      continue
+    }
+    switch $opcode {
+      POINT { lappend path [$decoder getPoint] }
+      POINT_EXT { lappend path [$decoder getPoint_ext] }
+      TECH_VIA { lappend path [[$decoder getTechVia] getName] }
+      VIA { lappend path [[$decoder getVia] getName] }
+      RECT { lappend path rect }
+    }
+  }
+  $decoder -delete
+  return [lsort $paths]
+}
+set rule_of {}
+set kept {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set rule_of [$net getName] $rule
+  $net setNonDefaultRule NULL
+  if {[$net getWire] eq "NULL"} continue
+  set holder [odb::dbWire_create $block]
+  $holder append [$net getWire]
+  dict set kept [$net getName] [list $holder [wire_shapes [$net getWire]]]
+}
+puts "eco-metal: non-default rules taken off [dict size $rule_of] nets for the router"
 set drc_report $build_dir/reports/eco_metal_drc.rpt
 set route_options {}
 if {[info exists ::env(SLICE_ECO_END_ITER)]} {
@@ -318,6 +368,32 @@ puts "eco-metal: $antenna_nets nets break the antenna rules"
 if {$antenna_nets != 0} {
   error "eco-metal: $antenna_nets antenna violations, which only a diode would repair"
 }
+
+# Put the rules and the kept wires back, once the router has left their
+# shapes as they were
+set moved 0
+dict for {name entry} $kept {
+  lassign $entry holder shapes
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+    puts "eco-metal: the router changed the wires of $name"
+    incr moved
+  }
+}
+if {$moved} {
+  error "eco-metal: the router changed the wires of $moved nets with a non-default rule"
+}
+dict for {name entry} $kept {
+  set net [$block findNet $name]
+  set holder [lindex $entry 0]
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append $holder
+  odb::dbWire_destroy $holder
+}
+dict for {name rule} $rule_of {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+puts "eco-metal: wires and rules of [dict size $rule_of] nets put back as they were"
 
 # Write the final database and the DEF that the GDS is streamed from
 write_db $build_dir/11_final.odb.new
