@@ -1733,8 +1733,8 @@ included, so only wires and vias change. The changed nets are then routed
 with the clock tree's non-default rules taken off the clock nets for the
 router and put back with those nets' own wires afterwards, since the
 router, reading a routed database back, checks the pieces that it tapered
-near the pins at the rule's doubled spacing. The GDS and the slice's views at SS, TT and FF are written in
-``build/tmr_slice_eco2``. The top is assembled on the E2 slice's views
+near the pins at the rule's doubled spacing. The GDS and the slice's views
+at SS, TT and FF are written in ``build/tmr_slice_eco2``. The top is assembled on the E2 slice's views
 without moving any instance or top-level pin, as for E1, in
 ``build/wabash_tmr_eco2``.
 
