@@ -55,6 +55,36 @@ tmr_slice_eco,setup_slack_ns,0.047529
 tmr_slice_eco,synth_cells,34619
 tmr_slice_eco,timed_endpoints,24628
 tmr_slice_eco,wire_length_um,320231
+tmr_slice_eco2,bench_bank_flood_expiry_delay_cycles,1088
+tmr_slice_eco2,bench_cycles,8279
+tmr_slice_eco2,bench_events_per_cycle,2
+tmr_slice_eco2,bench_gate_close_event_delay_cycles,100
+tmr_slice_eco2,bench_idle_end_ns,55743
+tmr_slice_eco2,bench_idle_start_ns,43983
+tmr_slice_eco2,bench_lone_timer_delay_cycles,93
+tmr_slice_eco2,bench_lone_timer_pairs_delay_cycles,102
+tmr_slice_eco2,bench_oneconn_flood_expiry_delay_cycles,101
+tmr_slice_eco2,bench_probe_rearm_meetings_probe_first,60
+tmr_slice_eco2,bench_probe_rearm_meetings_rearm_first,9
+tmr_slice_eco2,bench_reset_ready_cycles,281
+tmr_slice_eco2,bench_slice_banks_events_per_cycle,1
+tmr_slice_eco2,bench_slice_onebank_events_per_cycle,0.5007
+tmr_slice_eco2,bench_slice_oneconn_events_per_cycle,0.1667
+tmr_slice_eco2,bench_storm_response_latency_cycles,15
+tmr_slice_eco2,bench_storm_slice_events_per_cycle,0.75
+tmr_slice_eco2,bench_tick_while_waiting_delay_cycles,104
+tmr_slice_eco2,cell_area_um2,5731.7
+tmr_slice_eco2,core_area_um2,18767.5
+tmr_slice_eco2,die_area_um2,19380.5
+tmr_slice_eco2,excepted_endpoints,0
+tmr_slice_eco2,exceptions,1
+tmr_slice_eco2,hold_slack_ns,0.001044
+tmr_slice_eco2,period_ns,1.176
+tmr_slice_eco2,power_mw,15.0245
+tmr_slice_eco2,setup_slack_ns,0.047526
+tmr_slice_eco2,synth_cells,34614
+tmr_slice_eco2,timed_endpoints,24628
+tmr_slice_eco2,wire_length_um,320814
 wabash_tmr,bench_bank_flood_expiry_delay_cycles,1088
 wabash_tmr,bench_cycles,8279
 wabash_tmr,bench_events_per_cycle,2

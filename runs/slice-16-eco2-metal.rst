@@ -92,9 +92,44 @@ Tries
 #. The same with a copy of each clock wire kept in a net of its own: the
    copies were routed nets to the router, which found 8,484 violations on
    them, and the run was stopped.
-#. The same with the copies in wires of no net: RESULT_LINE
+#. The same with the copies in wires of no net (``make slice-eco2
+   THREADS=8``, 16 min, 17.4 GB at most): 228, 13, 1 and 0 violations,
+   no antenna violation, and the 89 nets' wires put back as they were::
+
+      eco-metal: non-default rules taken off 89 nets for the router
+      eco-metal: 0 violations after detailed routing
+      eco-metal: wires and rules of 89 nets put back as they were
 
 Sign-off
 --------
 
-SIGNOFF_TEXT
+``signoff run signoff/tmr_slice_eco2.toml --release --out
+build/signoff/tmr_slice_eco2 -j 8`` (13 min) passed every check but the
+record, which asks for the run to be recorded first::
+
+   PASS  frozen       3 of 3 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  routing      6 of 6 items passed, 556 s
+   PASS  drc          3 of 3 items passed, 656 s
+   PASS  mutants      2 of 2 items passed, 799 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL tmr_slice_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+RECORD_TEXT
+
+==========================================  ============  ============
+Figure                                      E1 slice      E2 slice
+==========================================  ============  ============
+Cells added, removed, resized, moved        (E1: 2 new)   0, 0, 0, 0
+Nets rerouted (goal at most 26)             72            26
+Setup at SS, func (ps)                      +47.5         +47.5
+Hold at FF (ps)                             +0.8          +1.0
+Port-register skew (ps)                                   21.5
+Static IR drop (%)                                        0.655
+Power with the workload (mW)                15.02         15.02
+Wire (um)                                                 320,814
+==========================================  ============  ============
+
+The E1 column is release run 7's. What was not run: E2's flat timing with
+the top.

@@ -49,3 +49,5 @@ release-07,ad307c8,tmr_slice_eco,eco-signoff,47.5,0,0.8,0,0,,"make signoff-eco a
 release-07,ad307c8,wabash_tmr_eco,eco-signoff,2.5,0,1.2,0,0,,"same run: ECO top 2 min, byte for byte the frozen top (check-eco-top-frozen pass, bad input refused); signoff without --release SIGNOFF OPEN (29 passed; open: frozen and goals, tool rows) in 36 min, 129.68 mW; flat timing of the ECO PASS; hand-off package with both designs"
 idle-power-side-by-side,d9301f6,wabash_tmr,own-checks,,,,,,,"idle-power check with its two bench builds side by side, on release run 7's final databases at THREADS=4 beside the ECO slice build, with this record's change to the check on top of d9301f6: 53 min against 82, the same 11.4% (6.181 of 54.035 mW) and the same report lines"
 top-17,0c92029,wabash_tmr,signoff,9.4,0,4.9,0,0,,"0c92029 with this record's tree-stage change: shared gates that feed the root column's enable cones copied beside the root (10 copies; slice_rst_n's AND for station 0); tree -9.4 to +4.5 ps, groute +3.5 to +3.1 (gate paths +10 to +13 ps); clock-branch ECO 4 swaps instead of 23; sign-off SIGNOFF PASS 30 passed: setup +9.4, hold FF +4.9 / TT +12.5, port skew 38.7 ps, 129.73 mW"
+slice-16-markers,90e9aa3,tmr_slice,eco,,,,0,0,,"read-back markers of the routed slice: all 353 are Metal Spacing on M1 (158) and M2 (195), each on one of the 89 clock nets with a CTS non-default rule beside a piece that the router tapered near a pin; the same 353 after a DEF round trip; 0 with the rules taken off for the router (first pass, 4 threads, 15.9 GB)"
+slice-16,edf9be0,tmr_slice_eco2,eco-signoff,47.5,0,1.0,0,0,,"E2 in metal alone on the E1 slice: 15-cell cone on 9 free spare gates, ABC equivalence proof, 26 nets changed; router with the clock nets' rules off: 228, 13, 1, 0 violations, 16 min, 17.4 GB; rules and kept wires put back; signoff --release 29 passed, failed only record (no row yet); --record run SIGNOFF PASS 29 passed: base layers, outline and pins unchanged, 0 cells added, removed, resized or moved, 26 nets rerouted (at most 26), 15.02 mW"

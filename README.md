@@ -20,33 +20,35 @@ top's edge units (specification, "Clock gating and idle", change A12). It
 was reviewed as the plan was (design review, rows 43 to 50), and both levels
 were laid out again from it.
 
-`make signoff` from a clean checkout with `build/` empty went through in
-one go for the first time in release run 7 (commit ad307c8, 3 hours 19
-minutes, runs/release-07-one-go.rst): it built both levels, and both
-passed their sign-off runs under the release bars (`SIGNOFF PASS`, 29
-checks at the slice and 30 at the top, `--release`), flat timing passed in
-func and shift mode at SS and FF, every own check and its bad input
-passed (idle power 11.4% of full load), and the hand-off package was
-built. Its figures repeat slice run 14, top run 15 and release runs 2, 3
-and 5 exactly. The frozen design is signed off.
+Release 1.0 (commit ad307c8, release run 7) signed off the frozen design
+under the release bars at both levels, and the late change E1 at the
+slice; the E1 top is `SIGNOFF OPEN` on sign-off's frozen check alone, an
+open tool item (Open items).
 
-`make signoff-eco` then built and judged the late change from the same
-checkout (release run 7, 2 hours 7 minutes): the ECO slice passed its
-sign-off under the release bars (`SIGNOFF PASS`, 30 checks), flat timing
-of the ECO passed, and the hand-off package holds both designs. The ECO
-top's sign-off is `SIGNOFF OPEN`: every check passes but sign-off's frozen
-check and the goals that rest on it, an open tool item (Open items), so
-the late change is not signed off at the top, and the ECO top cannot pass
-`--release` (release run 6). Release 1.0 is tagged `v1.0` on these
-results.
+Release 1.1 is under way and not yet made. Its pieces were built and
+judged one by one in this repository's build of the commits named below,
+but `make signoff`, which now builds the frozen design, E1 and E2 in one
+chain, has not yet run from a clean checkout:
 
-The late change (an echo of zero takes Karn's path, specification ECO E1)
-is a patch in `eco/` with its bench and sign-off configurations. Its
-layouts are built by `make eco-layout` from the frozen ones: a functional
-edit of the routed slice with its equivalence proof and the changed nets
-routed again, and the top kept whole on the ECO slice's views. See the
-table for their sign-off. `signoff/pending` lists every open item with its
-figure.
+- The second late change, E2 (a zero-window probe answers a delayed ACK,
+  specification ECO E2), is a patch in `eco/` applied after E1's. It was
+  laid out in metal alone on the E1 slice: its cone sits on 9 of the free
+  spare gates, no cell, filler or tap is added, removed or moved, and
+  sign-off's frozen check finds no change in the base layers (slice run
+  16). E2_SIGNOFF_SENTENCE
+- The detailed router's markers on a routed database read back, which
+  stopped the E1 round after two passes, all came from the clock tree's
+  non-default rules on the pin pieces that the router had tapered; with
+  the rules taken off for the router, the frozen routing reads back with
+  none, and the E2 round routed to zero violations (slice run 16).
+- The top's worst setup path, `slice_rst_n` to station 0's gate, was taken
+  at its cause by copies of the shared gates beside the clock root. The
+  rebuilt top signs off with setup +9.4 ps and hold +4.9 ps against +2.5
+  and +1.2 ps, and its clock-branch step swaps 4 clock cells instead of 23
+  (top run 17, `SIGNOFF PASS` without `--release`).
+
+The late changes are patches in `eco/` with their benches and sign-off
+configurations. `signoff/pending` lists every open item with its figure.
 
 ## Releases
 
@@ -117,56 +119,58 @@ needs `python3-docutils`.
 Stages rerun only when the content of their inputs changes. The build
 folder `build/` is not committed.
 
-`make signoff` starts each step as soon as the files that it reads exist.
-Both gated-against-free miters run beside the slice's build. Once the slice
-is built, the top's build and the slice's sign-off run side by side; the
-top's sign-off follows both, and flat timing follows it. Once the top is
-built, the idle-power check runs in a branch of its own beside the other
-own checks. The slice's detailed route takes `ROUTE_THREADS` threads (14 in
-`make signoff`, `THREADS` otherwise), since its result does not depend on
-the count (release run 6). The late change is a separate target,
-`make signoff-eco`, since on the slower machine the frozen design alone
-takes most of a working session: the slice's build took 159 to 167 minutes
-at 8 threads, the top's 105 to 119 and the top's sign-off 68 to 73
-(release runs 3 and 5), against 83, 55 and 36 on the faster machine
-(release run 2).
+`make signoff` starts each step as soon as the files that it reads exist,
+and records each step's start, minutes and peak memory (of its largest
+process) in `build/signoff/summary_times.txt`. Both gated-against-free
+miters and both ECO benches run beside the slice's build. Once the slice is
+built, the top's build and the slice's sign-off run side by side; the
+top's sign-off follows both, and flat timing follows it. The detailed
+routers never run two at a time, since the slice's took 19.4 GB, the
+top's 22.7 GB and the ECO rounds' 17 GB (this repository's runs of
+90e9aa3), and two of them beside the rest filled the machine's 48 GB: so
+E1's round waits for the top's build, and E2's for E1's. The two ECO tops
+follow their slices, and their sign-off runs wait for the frozen top's,
+so that at most two top sign-off runs (11.9 GB each, top run 17) run at
+once. The idle-power check runs in a branch of its own once the top is
+built. The detailed routes take `ROUTE_THREADS` threads (14 in `make
+signoff`, `THREADS` otherwise), since their result does not depend on the
+count (release run 6). From the step times measured here (slice 75 min,
+top 51, E1 slice 35, E2 slice 20, top sign-off 41) the chain should take
+about 4.5 hours; it has not yet run in one go.
 
 ## Open items
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **Release 1.0 and the ECO top.** `make signoff` and then `make
-  signoff-eco` went through from one clean checkout in release run 7
-  (commit ad307c8); the earlier tries stopped with their sessions or lost a
-  tool to the kernel's out-of-memory kill (release runs 2, 3 and 5). The
-  ECO top's frozen check below stays open, so the ECO top is `SIGNOFF
-  OPEN`, and `--release` on it fails (release run 6); it was not run again
-  in release run 7.
-- **The ECO top's frozen check (`signoff/pending`, tool).** The late change
-  lies inside the slice, whose abstract is unchanged, and the top's timing
-  ECO swaps no cell, so the ECO top's database is byte for byte the frozen
-  top's. Sign-off's frozen check then stops with "frozen.start is the final
-  layout itself" and measures none of the three frozen goals. Signoff 1.6d
-  gives the same error for a byte-for-byte copy of the slice's final
-  database at another path. `make check-eco-top-frozen` stands in: it
-  compares the two top databases and fails on the routed top before its
-  ECO. The ECO top passes every other check (release run 2), and cannot
-  pass `--release` while these rows stand.
-- **Thin margins at the top.** Setup at SS is +2.5 ps and hold at FF and TT
-  +1.2 ps (top run 15). The clock arrivals after detailed routing differ
-  from those on the global routes by up to 39 ps between far branches, and
-  the threshold-voltage ECO closed the last misses by swapping 23 clock
-  cells. A change to the routed top needs that step again. The setup path,
-  `slice_rst_n` to station 0's gate, takes the reset 400 um down the spine
-  to an AND at slice 0's pin and back; a copy of that AND beside the root
-  was written for the tree stage but not run (runs, top-15).
-- **The ECO's router markers.** The detailed router reads 353 markers in the
-  frozen slice's routing once it is read back from the database, where the
-  routing stage ended with none. Its passes after the second rip up
-  unchanged nets and twice stopped on an unchanged pin without access
-  (DRT-1231). The ECO round therefore stops after two passes and requires
-  that no marker names a changed net; sign-off judges the whole layout. The
-  cause of the 353 markers was not found (runs, slice-11 and slice-15).
+- **Release 1.1 not yet run in one go.** `make signoff` with E1 and E2
+  in the chain has not run from a clean checkout; its steps were run one
+  by one (slice runs 16, top run 17). The frozen top was rebuilt with the
+  copied gates and signed off without `--release` only, and E1's slice and
+  top were not signed off again on this session's builds.
+- **The ECO tops' frozen checks (`signoff/pending`, tool).** The late
+  changes lie inside the slice, whose abstract is unchanged, and the top's
+  timing ECO swaps no cell, so the E1 top's database is byte for byte the
+  frozen top's and the E2 top's the E1 top's. Sign-off's frozen check then
+  stops with "frozen.start is the final layout itself" and measures none of
+  the three frozen goals; signoff 1.6d gives the same error for a
+  byte-for-byte copy of the slice's final database at another path.
+  `make check-eco-top-frozen` and `make check-eco2-top-frozen` stand in:
+  each compares the two top databases and fails on the routed top before
+  its ECO. The ECO tops cannot pass `--release` while these rows stand.
+- **Margins at the top.** Setup at SS is +9.4 ps and hold at FF +4.9 ps
+  (top run 17). The clock arrivals after detailed routing still differ
+  from those on the global routes, and the threshold-voltage ECO's
+  clock-branch step swapped 4 clock cells. The flow itself reads one hold
+  miss of 1.7 ps at FF, `scan_in[0]` into slice 0, against its own 15 ps
+  margin on scan inputs, which sign-off's budget does not carry.
+- **The router's tapered pieces.** The detailed router writes the pieces
+  of a net with a non-default rule that it tapered near the pins without
+  the rule, and does not mark them tapered when it reads them back, so it
+  then checks them at the rule's doubled spacing (353 markers on the frozen
+  slice, runs, slice-16). The metal-only round takes the rules off for the
+  router and puts the nets' own wires back; the E1 round
+  (`flow/tmr_slice/eco_round.tcl`) was not changed and still stops after
+  two passes.
 - **Mutant survivors.** The sign-off mutant check passes at both levels
   (slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20). The busy terms of a slice's
   root-gate enable stuck at 1 keep the gate open and change no port, so
