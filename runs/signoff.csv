@@ -141,3 +141,33 @@ wabash_tmr_eco,setup_slack_ns,0.002548
 wabash_tmr_eco,synth_cells,24157
 wabash_tmr_eco,timed_endpoints,21699
 wabash_tmr_eco,wire_length_um,502385
+wabash_tmr_eco2,bench_bank_flood_expiry_delay_cycles,1088
+wabash_tmr_eco2,bench_cycles,8279
+wabash_tmr_eco2,bench_events_per_cycle,2
+wabash_tmr_eco2,bench_gate_close_event_delay_cycles,100
+wabash_tmr_eco2,bench_idle_end_ns,55743
+wabash_tmr_eco2,bench_idle_start_ns,43983
+wabash_tmr_eco2,bench_lone_timer_delay_cycles,93
+wabash_tmr_eco2,bench_lone_timer_pairs_delay_cycles,102
+wabash_tmr_eco2,bench_oneconn_flood_expiry_delay_cycles,101
+wabash_tmr_eco2,bench_probe_rearm_meetings_probe_first,60
+wabash_tmr_eco2,bench_probe_rearm_meetings_rearm_first,9
+wabash_tmr_eco2,bench_reset_ready_cycles,281
+wabash_tmr_eco2,bench_slice_banks_events_per_cycle,1
+wabash_tmr_eco2,bench_slice_onebank_events_per_cycle,0.5007
+wabash_tmr_eco2,bench_slice_oneconn_events_per_cycle,0.1667
+wabash_tmr_eco2,bench_storm_response_latency_cycles,15
+wabash_tmr_eco2,bench_storm_slice_events_per_cycle,0.75
+wabash_tmr_eco2,bench_tick_while_waiting_delay_cycles,104
+wabash_tmr_eco2,cell_area_um2,4667.04
+wabash_tmr_eco2,core_area_um2,182285
+wabash_tmr_eco2,die_area_um2,190021
+wabash_tmr_eco2,excepted_endpoints,87
+wabash_tmr_eco2,exceptions,3
+wabash_tmr_eco2,hold_slack_ns,0.004927
+wabash_tmr_eco2,period_ns,1.176
+wabash_tmr_eco2,power_mw,129.674
+wabash_tmr_eco2,setup_slack_ns,0.009429
+wabash_tmr_eco2,synth_cells,24157
+wabash_tmr_eco2,timed_endpoints,21699
+wabash_tmr_eco2,wire_length_um,502667

@@ -116,7 +116,12 @@ record, which asks for the run to be recorded first::
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL tmr_slice_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-RECORD_TEXT
+A run with ``--record`` wrote the slice's row of ``runs/signoff.csv``
+(``SIGNOFF PASS``, 29 passed), and the run with ``--release`` after it
+ended ``SIGNOFF PASS tmr_slice_eco2: 30 passed``. The E2 top
+(``signoff/wabash_tmr_eco2.toml --record``), byte for byte the E1 top,
+ended ``SIGNOFF OPEN wabash_tmr_eco2: 28 passed; open: frozen, goals``,
+the tool rows of ``signoff/pending``.
 
 ==========================================  ============  ============
 Figure                                      E1 slice      E2 slice

@@ -35,7 +35,7 @@ chain, has not yet run from a clean checkout:
   laid out in metal alone on the E1 slice: its cone sits on 9 of the free
   spare gates, no cell, filler or tap is added, removed or moved, and
   sign-off's frozen check finds no change in the base layers (slice run
-  16). E2_SIGNOFF_SENTENCE
+  16). It signs off at the slice under the release bars (`SIGNOFF PASS`, 30 passed), and its top, byte for byte the E1 top, is `SIGNOFF OPEN` (28 passed) on the frozen tool rows alone.
 - The detailed router's markers on a routed database read back, which
   stopped the E1 round after two passes, all came from the clock tree's
   non-default rules on the pin pieces that the router had tapered; with
@@ -59,6 +59,7 @@ the release bars (`--release`) where the table says so.
 | Release | Commit built | Record | Run | Frozen slice / top | E1 slice / top | E2 slice / top |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
+| 1.1 | not made yet | - | - | - | - | - |
 
 ## Targets and results
 
@@ -73,9 +74,9 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Expiry delay, lone timer and tick while the sweep waits | specification, "Expiry delay": 106 cycles less one a pair | 93 (lone), 104 / 104 / 104 / 103 by pair | bench `+test=idle`, `+test=cases`, default seed |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 29 and 18 / 30 and 19 (design bench alone: 29 and 17 at both) | mutant run 2 (commit 4e77643), runs/mutants-02-gate-close.rst |
 | Line and branch coverage, slice / top | 90% | 99.8% and 99.2% / 99.9% and 99.5% | slice-14 (701e735) / top-15s (908f6b8) sign-off |
-| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
-| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps / +1.2 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
-| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | slice-14 (701e735) / top-15s (908f6b8) sign-off |
+| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +9.4 ps | slice-14 (701e735), repeated in this build / top-17 (90e9aa3) sign-off, without `--release` |
+| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps / +4.9 ps (FF) and +12.5 ps (TT) | slice-14 (701e735) / top-17 (90e9aa3) sign-off |
+| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 38.7 ps | slice-14 (701e735) / top-17 (90e9aa3) sign-off |
 | Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.65% / 1.16% (VSS; VDD 1.00%), so 1.81% in all | slice-14 (701e735) / top-15s (908f6b8) |
 | DRC and LVS, slice / top | no class beyond a stock block's | clean / clean (DRC on 395 sampled windows of the top) | slice-14 (701e735) / top-15s (908f6b8) |
 | Power with the workload, top with slices | estimate | 129.75 mW (32 SRAMs at 1.8 mW each) | top-15s (908f6b8) sign-off |
@@ -85,6 +86,8 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8); ECO top: release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst |
+| E2, slice: cells changed, nets routed again | metal alone, no cell added, removed, resized or moved | 9 spare gates rewired, no cell touched, base layers unchanged; 26 nets (goal at most 26) | slice-16 (a246f50), runs/slice-16-eco2-metal.rst |
+| E2, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (29 passed, with `--record`) / SIGNOFF OPEN on frozen and goals (28 passed), tool rows | slice-16 (a246f50) |
 | `make signoff-eco` after it, same checkout | the late change signed off at both levels | every step passed: ECO slice SIGNOFF PASS with `--release`, ECO top SIGNOFF OPEN on the frozen tool item, its stand-in check passing, flat timing of the ECO, hand-off of both designs (2 h 7 min) | release run 7 (commit ad307c8) |
 | `make signoff` from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Earlier tries of the same | | stopped in the own checks / in the ECO top's sign-off / top SIGNOFF FAIL on routing (tool killed out of memory), stopped in the ECO top's sign-off | release runs 2 (e0d05ee), 3 (15ca16e) and 5 (c266a43) |
