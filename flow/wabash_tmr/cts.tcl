@@ -225,7 +225,16 @@ foreach gate $gates {
   # the longest trip through it. The AND of slice_rst_n with slice 0's
   # expiry valid sat at slice 0's pin, so the reset went 400 um down the
   # spine and the AND's output back up to station 0's gate.
-  foreach cell [concat $cone [list $gate]] {
+  # Off unless TOP_ROOT_COPIES is 1: with the copies (top run 17) the top's
+  # sign-off gained 7 ps of setup, but the reset then reached slice 0's pin
+  # with a 112 ps slew, which the slice's timing model, whose constraints
+  # are scalars at zero input slew, does not see; flat timing read -1.6 ps
+  # into slice 0's input gate (release run 8).
+  set copy_cells {}
+  if {[info exists ::env(TOP_ROOT_COPIES)] && $::env(TOP_ROOT_COPIES) eq "1"} {
+    set copy_cells [concat $cone [list $gate]]
+  }
+  foreach cell $copy_cells {
     foreach input [$cell getITerms] {
       if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK"} continue
       set net [$input getNet]
