@@ -51,3 +51,10 @@ idle-power-side-by-side,d9301f6,wabash_tmr,own-checks,,,,,,,"idle-power check wi
 top-17,0c92029,wabash_tmr,signoff,9.4,0,4.9,0,0,,"0c92029 with this record's tree-stage change: shared gates that feed the root column's enable cones copied beside the root (10 copies; slice_rst_n's AND for station 0); tree -9.4 to +4.5 ps, groute +3.5 to +3.1 (gate paths +10 to +13 ps); clock-branch ECO 4 swaps instead of 23; sign-off SIGNOFF PASS 30 passed: setup +9.4, hold FF +4.9 / TT +12.5, port skew 38.7 ps, 129.73 mW"
 slice-16-markers,90e9aa3,tmr_slice,eco,,,,0,0,,"read-back markers of the routed slice: all 353 are Metal Spacing on M1 (158) and M2 (195), each on one of the 89 clock nets with a CTS non-default rule beside a piece that the router tapered near a pin; the same 353 after a DEF round trip; 0 with the rules taken off for the router (first pass, 4 threads, 15.9 GB)"
 slice-16,edf9be0,tmr_slice_eco2,eco-signoff,47.5,0,1.0,0,0,,"E2 in metal alone on the E1 slice: 15-cell cone on 9 free spare gates, ABC equivalence proof, 26 nets changed; router with the clock nets' rules off: 228, 13, 1, 0 violations, 16 min, 17.4 GB; rules and kept wires put back; signoff --release 29 passed, failed only record (no row yet); --record run SIGNOFF PASS 29 passed: base layers, outline and pins unchanged, 0 cells added, removed, resized or moved, 26 nets rerouted (at most 26), 15.02 mW"
+release-08,9dab053,tmr_slice,signoff,47.4,0,0.9,0,0,,"make signoff in one go from a clean checkout with E1 and E2 in the chain (14:58 to 19:17, THREADS=8, ROUTE_THREADS=14): slice build 66 min (18.6 GiB), signoff --release SIGNOFF PASS (29 passed) in 14 min, 15.03 mW"
+release-08,9dab053,wabash_tmr,signoff,9.4,0,4.9,0,0,,"same run: top build 47 min (21.7 GiB), the top of run 17 again; signoff --release SIGNOFF PASS (30 passed) in 43 min, 129.73 mW; flat timing FAIL: func SS -1.6 ps on slice_rst_n into slice 0's in0_gate enable (the top's sign-off reads +46.0 ps at the slice pin; 112 ps slew there, scalar slice model); the chain 40 of 43 steps, FAIL"
+release-08,9dab053,tmr_slice_eco,eco-signoff,47.5,0,0.8,0,0,,"same run: E1 slice 42 min (17.7 GiB), signoff --release SIGNOFF PASS (30 passed) in 17 min"
+release-08,9dab053,wabash_tmr_eco,eco-signoff,9.4,0,4.9,0,0,,"same run: E1 top byte for byte the frozen top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 43 min; flat timing FAIL, the same -1.6 ps path"
+release-08,9dab053,tmr_slice_eco2,eco-signoff,47.5,0,1.0,0,0,,"same run: E2 slice in metal alone 23 min (16.7 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 18 min, 15.02 mW"
+release-08,9dab053,wabash_tmr_eco2,eco-signoff,9.4,0,4.9,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 46 min; flat timing FAIL, the same -1.6 ps path; hand-off built"
+top-18,728382e,wabash_tmr,signoff,2.5,0,1.2,0,0,,"the top without top run 17's root copies (TOP_ROOT_COPIES off), built on release run 8's slice: 23 clock cells swapped as in release run 7; signoff --release SIGNOFF PASS (30 passed): setup +2.5 ps, hold FF +1.19 / TT +1.17 ps, port skew 48.7 ps, 129.75 mW; flat timing PASS in func and shift at SS and FF (func SS +2.5, slices +47.4; hold FF +1.2), release run 7's figures"

@@ -25,27 +25,38 @@ under the release bars at both levels, and the late change E1 at the
 slice; the E1 top is `SIGNOFF OPEN` on sign-off's frozen check alone, an
 open tool item (Open items).
 
-Release 1.1 is under way and not yet made. Its pieces were built and
-judged one by one in this repository's build of the commits named below,
-but `make signoff`, which now builds the frozen design, E1 and E2 in one
-chain, has not yet run from a clean checkout:
+Release 1.1 is not made yet. Release run 8 (commit 9dab053) ran `make
+signoff`, which now builds and signs off the frozen design, E1 and E2 in
+one chain, from a clean checkout in one go (4 h 19 min): 40 of its 43
+steps passed, with every sign-off verdict as required, but flat timing
+failed at all three pairs of levels by -1.6 ps of setup at SS on one path
+(runs/release-08-one-go.rst):
 
 - The second late change, E2 (a zero-window probe answers a delayed ACK,
-  specification ECO E2), is a patch in `eco/` applied after E1's. It was
+  specification ECO E2), is a patch in `eco/` applied after E1's. It is
   laid out in metal alone on the E1 slice: its cone sits on 9 of the free
   spare gates, no cell, filler or tap is added, removed or moved, and
-  sign-off's frozen check finds no change in the base layers (slice run
-  16). It signs off at the slice under the release bars (`SIGNOFF PASS`, 30 passed), and its top, byte for byte the E1 top, is `SIGNOFF OPEN` (28 passed) on the frozen tool rows alone.
+  sign-off's frozen check finds no change in the base layers. In release
+  run 8 the E2 slice is `SIGNOFF PASS` under the release bars (30 passed),
+  and its top, byte for byte the E1 top, `SIGNOFF OPEN` (29 passed) on the
+  frozen tool rows alone.
 - The detailed router's markers on a routed database read back, which
   stopped the E1 round after two passes, all came from the clock tree's
   non-default rules on the pin pieces that the router had tapered; with
   the rules taken off for the router, the frozen routing reads back with
   none, and the E2 round routed to zero violations (slice run 16).
 - The top's worst setup path, `slice_rst_n` to station 0's gate, was taken
-  at its cause by copies of the shared gates beside the clock root. The
-  rebuilt top signs off with setup +9.4 ps and hold +4.9 ps against +2.5
-  and +1.2 ps, and its clock-branch step swaps 4 clock cells instead of 23
-  (top run 17, `SIGNOFF PASS` without `--release`).
+  at its cause by copies of the shared gates beside the clock root (top
+  run 17): the top's sign-off read setup +9.4 ps against +2.5. But the
+  reset then reached slice 0's pin with a 112 ps slew, which the slice's
+  timing model does not see, since its constraints are scalars at zero
+  input slew, and flat timing read -1.6 ps on the reset's path into
+  slice 0's input gate, where release run 7's top had at least 47.4 ps.
+  The copies are therefore off (`TOP_ROOT_COPIES=1` makes them). The top
+  built again without them on release run 8's slice (top run 18, commit
+  728382e) is `SIGNOFF PASS` under the release bars (30 passed) with
+  release run 7's figures (setup +2.5 ps, hold +1.17 ps), and flat timing
+  passes in every mode and corner.
 
 The late changes are patches in `eco/` with their benches and sign-off
 configurations. `signoff/pending` lists every open item with its figure.
@@ -59,6 +70,7 @@ the release bars (`--release`) where the table says so.
 | Release | Commit built | Record | Run | Frozen slice / top | E1 slice / top | E2 slice / top |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
+| 1.1, tried | 9dab053 | this commit, runs/release-08-one-go.rst | release run 8 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing FAIL (-1.6 ps) | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL |
 | 1.1 | not made yet | - | - | - | - | - |
 
 ## Targets and results
@@ -74,22 +86,23 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Expiry delay, lone timer and tick while the sweep waits | specification, "Expiry delay": 106 cycles less one a pair | 93 (lone), 104 / 104 / 104 / 103 by pair | bench `+test=idle`, `+test=cases`, default seed |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 29 and 18 / 30 and 19 (design bench alone: 29 and 17 at both) | mutant run 2 (commit 4e77643), runs/mutants-02-gate-close.rst |
 | Line and branch coverage, slice / top | 90% | 99.8% and 99.2% / 99.9% and 99.5% | slice-14 (701e735) / top-15s (908f6b8) sign-off |
-| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +9.4 ps | slice-14 (701e735), repeated in this build / top-17 (90e9aa3) sign-off, without `--release` |
-| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps / +4.9 ps (FF) and +12.5 ps (TT) | slice-14 (701e735) / top-17 (90e9aa3) sign-off |
-| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 38.7 ps | slice-14 (701e735) / top-17 (90e9aa3) sign-off |
+| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | release run 8 (9dab053) / top-18 (728382e) sign-off with `--release` |
+| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps (FF) / +1.19 ps (FF) and +1.17 ps (TT) | release run 8 (9dab053) / top-18 (728382e) sign-off |
+| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | release run 8 (9dab053) / top-18 (728382e) sign-off |
 | Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.65% / 1.16% (VSS; VDD 1.00%), so 1.81% in all | slice-14 (701e735) / top-15s (908f6b8) |
 | DRC and LVS, slice / top | no class beyond a stock block's | clean / clean (DRC on 395 sampled windows of the top) | slice-14 (701e735) / top-15s (908f6b8) |
 | Power with the workload, top with slices | estimate | 129.75 mW (32 SRAMs at 1.8 mW each) | top-15s (908f6b8) sign-off |
-| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS), hold +1.2 ps at the top and +9.6 ps inside the slices (FF) | `make flat-timing` on slice-14 (701e735) and top-15s (908f6b8), runs/flat-timing.rst |
+| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS), hold +1.2 ps at the top and +9.6 ps inside the slices (FF); on top run 17's top, -1.6 ps of setup (SS) into slice 0 | `make flat-timing` on release run 8's slice and top-18 (728382e), runs/release-08-one-go.rst; the miss: release run 8 (9dab053) |
 | Channels between slices | at most 10 um | 5.13 um | top-01 (09ecb09) |
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
 | Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8); ECO top: release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst |
 | E2, slice: cells changed, nets routed again | metal alone, no cell added, removed, resized or moved | 9 spare gates rewired, no cell touched, base layers unchanged; 26 nets (goal at most 26) | slice-16 (a246f50), runs/slice-16-eco2-metal.rst |
-| E2, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS (29 passed, with `--record`) / SIGNOFF OPEN on frozen and goals (28 passed), tool rows | slice-16 (a246f50) |
+| E2, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), tool rows | release run 8 (9dab053), on top run 17's top, runs/release-08-one-go.rst |
 | `make signoff-eco` after it, same checkout | the late change signed off at both levels | every step passed: ECO slice SIGNOFF PASS with `--release`, ECO top SIGNOFF OPEN on the frozen tool item, its stand-in check passing, flat timing of the ECO, hand-off of both designs (2 h 7 min) | release run 7 (commit ad307c8) |
-| `make signoff` from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
+| `make signoff` with E1 and E2, from a clean checkout | every level signed off in one go | 40 of 43 steps passed in one go (4 h 19 min): frozen, E1 and E2 slices and the frozen top SIGNOFF PASS with `--release`, both ECO tops SIGNOFF OPEN on their tool rows; flat timing FAILED at all three pairs (-1.6 ps, top run 17's copies) | release run 8 (commit 9dab053), runs/release-08-one-go.rst |
+| `make signoff` (frozen design only) from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Earlier tries of the same | | stopped in the own checks / in the ECO top's sign-off / top SIGNOFF FAIL on routing (tool killed out of memory), stopped in the ECO top's sign-off | release runs 2 (e0d05ee), 3 (15ca16e) and 5 (c266a43) |
 
 ## Using the repository
@@ -137,19 +150,29 @@ so that at most two top sign-off runs (11.9 GB each, top run 17) run at
 once. The idle-power check runs in a branch of its own once the top is
 built. The detailed routes take `ROUTE_THREADS` threads (14 in `make
 signoff`, `THREADS` otherwise), since their result does not depend on the
-count (release run 6). From the step times measured here (slice 75 min,
-top 51, E1 slice 35, E2 slice 20, top sign-off 41) the chain should take
-about 4.5 hours; it has not yet run in one go.
+count (release run 6). Release run 8 took 4 h 19 min in all; its machine's
+used memory peaked at 42.7 GB of 48, while the E1 round, the top's sign-off
+and the idle-power check's bench builds ran together.
 
 ## Open items
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **Release 1.1 not yet run in one go.** `make signoff` with E1 and E2
-  in the chain has not run from a clean checkout; its steps were run one
-  by one (slice runs 16, top run 17). The frozen top was rebuilt with the
-  copied gates and signed off without `--release` only, and E1's slice and
-  top were not signed off again on this session's builds.
+- **Release 1.1 not made.** Release run 8 ran the whole chain in one go
+  and failed only flat timing, on the top of run 17. The top without the
+  root copies (top run 18) was built and judged after it, but `make
+  signoff` has not yet run again in one go on that commit, and the E1 and
+  E2 tops were not built again on the new top (each is a byte-for-byte
+  copy of the top that it starts from).
+- **The slice's timing model ignores input slew.** `write_timing_model`
+  writes the slice's setup and hold constraints as scalars at zero input
+  slew. For `rst_n` at SS the setup constraint is -45.8 ps at zero slew and
+  -15.9 ps at 100 ps, so the top's sign-off and its flow read paths into a
+  slice too well where the top's slew at the pin is high. Flat timing (`make
+  flat-timing`, in the chain) times both levels together and is the check
+  that catches it; release run 8 is the case. Views with constraints in
+  tables over input slew, or a bound on the slew at the slice's pins on
+  paths with little slack, are not written yet.
 - **The ECO tops' frozen checks (`signoff/pending`, tool).** The late
   changes lie inside the slice, whose abstract is unchanged, and the top's
   timing ECO swaps no cell, so the E1 top's database is byte for byte the
@@ -160,12 +183,13 @@ Each item below is either a row in `signoff/pending` or a known gap.
   `make check-eco-top-frozen` and `make check-eco2-top-frozen` stand in:
   each compares the two top databases and fails on the routed top before
   its ECO. The ECO tops cannot pass `--release` while these rows stand.
-- **Margins at the top.** Setup at SS is +9.4 ps and hold at FF +4.9 ps
-  (top run 17). The clock arrivals after detailed routing still differ
-  from those on the global routes, and the threshold-voltage ECO's
-  clock-branch step swapped 4 clock cells. The flow itself reads one hold
-  miss of 1.7 ps at FF, `scan_in[0]` into slice 0, against its own 15 ps
-  margin on scan inputs, which sign-off's budget does not carry.
+- **Margins at the top.** Setup at SS is +2.5 ps and hold +1.17 ps (TT)
+  and +1.19 ps (FF) (top run 18, as in release run 7). Top run 17's copies
+  of the shared gates beside the root raised the top's sign-off setup to
+  +9.4 ps but cost at least 49 ps in flat timing on the reset's path into
+  slice 0 (release run 8), so they are off. The threshold-voltage ECO's
+  clock-branch step swaps 23 clock cells, and the flow's own figures after
+  it are setup +2.5 ps (SS) and hold +1.1 ps (FF).
 - **The router's tapered pieces.** The detailed router writes the pieces
   of a net with a non-default rule that it tapered near the pins without
   the rule, and does not mark them tapered when it reads them back, so it
