@@ -70,7 +70,7 @@ the release bars (`--release`) where the table says so.
 | Release | Commit built | Record | Run | Frozen slice / top | E1 slice / top | E2 slice / top |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
-| 1.1, tried | 9dab053 | this commit, runs/release-08-one-go.rst | release run 8 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing FAIL (-1.6 ps) | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL |
+| 1.1, tried | 9dab053 | a582ced, runs/release-08-one-go.rst | release run 8 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing FAIL (-1.6 ps) | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL |
 | 1.1 | not made yet | - | - | - | - | - |
 
 ## Targets and results
