@@ -226,3 +226,18 @@ folders: PASS in every mode and corner::
 The path of the miss has at least 47.4 ps again. The E1 and E2 tops were
 not built again on this top, and ``make signoff`` has not run in one go on
 commit 728382e; that run is what release 1.1 still needs.
+
+The E2 top on top run 18
+------------------------
+
+In the same clone, with release run 8's E1 and E2 slices copied in, ``make
+top-eco2-layout THREADS=8`` (19:53 to 19:57) built the E1 and E2 tops on
+top run 18's top. ``check-eco-top-frozen`` and ``check-eco2-top-frozen``
+passed: each top is the one that it starts from byte for byte.
+``signoff run signoff/wabash_tmr_eco2.toml -j 8`` (19:57 to 20:39):
+``SIGNOFF OPEN wabash_tmr_eco2: 29 passed; open: frozen, goals``, the tool
+rows alone, with setup +2.5 ps, hold +1.17 ps and 129.69 mW. ``make
+flat-timing`` on it and release run 8's E2 slice sign-off folder: PASS in
+every mode and corner (func SS setup +2.5 ps, slices +47.5; hold at FF +1.2
+ps at the top, +9.6 ps in the slices). The E1 top was built but not signed
+off or timed flat on this top.

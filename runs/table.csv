@@ -58,3 +58,4 @@ release-08,9dab053,wabash_tmr_eco,eco-signoff,9.4,0,4.9,0,0,,"same run: E1 top b
 release-08,9dab053,tmr_slice_eco2,eco-signoff,47.5,0,1.0,0,0,,"same run: E2 slice in metal alone 23 min (16.7 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 18 min, 15.02 mW"
 release-08,9dab053,wabash_tmr_eco2,eco-signoff,9.4,0,4.9,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 46 min; flat timing FAIL, the same -1.6 ps path; hand-off built"
 top-18,728382e,wabash_tmr,signoff,2.5,0,1.2,0,0,,"the top without top run 17's root copies (TOP_ROOT_COPIES off), built on release run 8's slice: 23 clock cells swapped as in release run 7; signoff --release SIGNOFF PASS (30 passed): setup +2.5 ps, hold FF +1.19 / TT +1.17 ps, port skew 48.7 ps, 129.75 mW; flat timing PASS in func and shift at SS and FF (func SS +2.5, slices +47.4; hold FF +1.2), release run 7's figures"
+top-18-eco2,4f29dbb,wabash_tmr_eco2,eco-signoff,2.5,0,1.2,0,0,,"E1 and E2 tops on top run 18 with release run 8's E1 and E2 slices: both byte for byte their start (stand-in checks pass); E2 top signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows), setup +2.5 ps, hold +1.17 ps, 129.69 mW; flat timing of E2 PASS (func SS +2.5, slices +47.5; hold FF +1.2)"

@@ -56,7 +56,8 @@ failed at all three pairs of levels by -1.6 ps of setup at SS on one path
   built again without them on release run 8's slice (top run 18, commit
   728382e) is `SIGNOFF PASS` under the release bars (30 passed) with
   release run 7's figures (setup +2.5 ps, hold +1.17 ps), and flat timing
-  passes in every mode and corner.
+  passes in every mode and corner. The E2 top built on it is `SIGNOFF OPEN`
+  on the frozen tool rows alone (29 passed), and flat timing of E2 passes.
 
 The late changes are patches in `eco/` with their benches and sign-off
 configurations. `signoff/pending` lists every open item with its figure.
@@ -160,10 +161,10 @@ Each item below is either a row in `signoff/pending` or a known gap.
 
 - **Release 1.1 not made.** Release run 8 ran the whole chain in one go
   and failed only flat timing, on the top of run 17. The top without the
-  root copies (top run 18) was built and judged after it, but `make
-  signoff` has not yet run again in one go on that commit, and the E1 and
-  E2 tops were not built again on the new top (each is a byte-for-byte
-  copy of the top that it starts from).
+  root copies (top run 18) and the E2 top on it were built and judged
+  after it (runs/release-08-one-go.rst), but `make signoff` has not yet
+  run again in one go on that commit, and the E1 top on top run 18 was
+  built but not signed off.
 - **The slice's timing model ignores input slew.** `write_timing_model`
   writes the slice's setup and hold constraints as scalars at zero input
   slew. For `rst_n` at SS the setup constraint is -45.8 ps at zero slew and
