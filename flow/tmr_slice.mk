@@ -45,6 +45,7 @@ slice_openroad = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/im
 	openroad -exit -no_init -no_splash -threads $(THREADS) \
 	-log $(SLICE_DIR)/logs/$(1).log $(SLICE_STAGES)/$(1).tcl
 
+.PHONY: slice-grid-views merge-views-selftest model-error
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch \
 	slice-repair slice-gpl slice-early slice-check-bad slice-buckets slice-picture \
 	slice-cts slice-route slice-final slice-final-views slice-routed-picture
@@ -123,6 +124,43 @@ $(SLICE_VIEWS)/tmr_slice.lef: $(HASHDIR)/slice-final-views.sha
 		-log $(SLICE_DIR)/logs/views_$$corner.log $(SLICE_STAGES)/views.tcl || exit 1; \
 	done
 slice-final-views: $(SLICE_VIEWS)/tmr_slice.lef
+
+# Views over a grid of input slews (ps), not yet read by the top or by
+# sign-off: one model a pair of clock and data slews, each corner in a
+# session of its own, joined by merge_views.py into tables over the slews.
+# make model-error compares them with the scalar views against flat timing.
+SLICE_GRID := $(SLICE_DIR)/views_grid
+GRID_CLK_SLEWS := 0 20 40 80
+GRID_DATA_SLEWS := 0 40 80 160 320
+$(eval $(call content_stamp,slice-grid-views,$(SLICE_DIR)/11_final.odb $(SLICE_VIEWS)/tmr_slice.spef \
+	$(SLICE_STAGES)/views_grid.tcl $(SLICE_STAGES)/merge_views.py))
+$(HASHDIR)/slice-grid-views.sha: $(SLICE_VIEWS)/tmr_slice.lef
+$(SLICE_GRID)/tmr_slice_FF.lib: $(HASHDIR)/slice-grid-views.sha
+	rm -rf $(SLICE_GRID)
+	mkdir -p $(SLICE_GRID)/models $(SLICE_DIR)/logs
+	pids=""; for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner SLICE_BUILD=$(SLICE_DIR) GRID_DIR=$(SLICE_GRID)/models THREADS=1 \
+		GRID_CLK_SLEWS="$(GRID_CLK_SLEWS)" GRID_DATA_SLEWS="$(GRID_DATA_SLEWS)" \
+		openroad -exit -no_init -no_splash -threads 1 \
+		-log $(SLICE_DIR)/logs/views_grid_$$corner.log $(SLICE_STAGES)/views_grid.tcl \
+		> /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "slice-grid-views: a session failed, see $(SLICE_DIR)/logs/views_grid_*.log"; exit 1; fi
+	for corner in SS TT FF; do \
+		python3 $(SLICE_STAGES)/merge_views.py --corner $$corner --clk-slews "$(GRID_CLK_SLEWS)" \
+			--data-slews "$(GRID_DATA_SLEWS)" --grid $(SLICE_GRID)/models \
+			--out $(SLICE_GRID)/tmr_slice_$$corner.lib || exit 1; \
+	done
+slice-grid-views: $(SLICE_GRID)/tmr_slice_FF.lib
+
+# The merge takes a good grid and refuses a spoilt one
+merge-views-selftest:
+	scripts/merge_views_selftest.sh
+
+# The top through the scalar and the grid views against flat timing, at the
+# slices' input pins, on the sign-off folders of both levels
+model-error: $(SLICE_GRID)/tmr_slice_FF.lib
+	THREADS=$(THREADS) scripts/model_error.sh
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 slice-gpl: $(SLICE_DIR)/5_place.odb

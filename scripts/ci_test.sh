@@ -46,6 +46,9 @@ tail -n 30 build/ci/slice_function.log
 step "slice gated-against-free miter" make check-idle-miter THREADS="$threads"
 step "top gated-against-free miter" make check-idle-miter-top THREADS="$threads"
 
+# the slice view merge takes a good grid and refuses spoilt ones
+step "slice view merge and its bad inputs" make merge-views-selftest
+
 # slice flow through global placement, with its own checks
 step "slice flow through global placement and its checks" make slice-gpl THREADS="$threads"
 step "slice checks refuse a bad layout" make slice-check-bad THREADS="$threads"

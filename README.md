@@ -116,12 +116,13 @@ needs `python3-docutils`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, both gated-against-free miters, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
+| `make test` | The CI checks: sign-off's function checks (lock, design, bench, coverage, mutants) on both levels, both gated-against-free miters, the slice view merge with its bad inputs, the slice flow through global placement with its checks, the floorplan check and its bad inputs, and the early sign-off of both levels |
 | `make signoff` | Every level from a clean checkout to GDS: the frozen design, the late change E1 and the metal-only change E2, their sign-off runs (with the release bars, `--release`, but for the two ECO tops), flat timing of each pair of levels, the project's own checks with their bad inputs and the hand-off package, in one chain with a summary in `build/signoff/summary.txt` and each step's time and peak memory in `build/signoff/summary_times.txt` |
 | `make signoff-design`, `make signoff-eco`, `make signoff-eco2` | One scope of the chain alone: the frozen design, E1 or E2, each with a summary of its own (`summary_design.txt`, `summary_eco.txt`, `summary_eco2.txt`); an ECO scope builds what it starts from where `build/` lacks it |
 | `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
 | `make top-final` | The top from synthesis through its ECO to its routed database and GDS, on the routed slice's views (run the slice's targets first) |
 | `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
+| `make slice-grid-views`, `make model-error` | The slice's timing views over a grid of input slews (`build/tmr_slice/views_grid`, not yet read by the top or sign-off), and the top's slack at the slices' input pins through the scalar views and the grid views against flat timing (`build/model_error/summary.txt`) |
 | `make own-checks` | The project's own checks (scan shift, four-state reset, SLVT share, idle power, clock insertion, both floorplans, both gated-against-free miters) |
 | `make eco-src`, `make eco-bench` | The late change: a copy of `rtl/` and `tb/` under `build/eco/src` with `eco/zero_echo.patch` applied, and its bench |
 | `make slice-eco-synth slice-eco-edit` | The late change's functional edit on the routed slice, up to the placed edit and its equivalence proof (`SLICE_ECO_STOP=placed`) |
