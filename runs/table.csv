@@ -59,3 +59,10 @@ release-08,9dab053,tmr_slice_eco2,eco-signoff,47.5,0,1.0,0,0,,"same run: E2 slic
 release-08,9dab053,wabash_tmr_eco2,eco-signoff,9.4,0,4.9,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 46 min; flat timing FAIL, the same -1.6 ps path; hand-off built"
 top-18,728382e,wabash_tmr,signoff,2.5,0,1.2,0,0,,"the top without top run 17's root copies (TOP_ROOT_COPIES off), built on release run 8's slice: 23 clock cells swapped as in release run 7; signoff --release SIGNOFF PASS (30 passed): setup +2.5 ps, hold FF +1.19 / TT +1.17 ps, port skew 48.7 ps, 129.75 mW; flat timing PASS in func and shift at SS and FF (func SS +2.5, slices +47.4; hold FF +1.2), release run 7's figures"
 top-18-eco2,4f29dbb,wabash_tmr_eco2,eco-signoff,2.5,0,1.2,0,0,,"E1 and E2 tops on top run 18 with release run 8's E1 and E2 slices: both byte for byte their start (stand-in checks pass); E2 top signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows), setup +2.5 ps, hold +1.17 ps, 129.69 mW; flat timing of E2 PASS (func SS +2.5, slices +47.5; hold FF +1.2)"
+release-09,93f5d6c,tmr_slice,signoff,47.4,0,0.86,0,0,,"release 1.1: make signoff in one go from a clean checkout with E1 and E2 in the chain (21:01 to 01:20, THREADS=8, ROUTE_THREADS=14), 43 of 43 steps passed: slice build 70 min (18.6 GiB), signoff --release SIGNOFF PASS (29 passed) in 15 min, 15.03 mW"
+release-09,93f5d6c,wabash_tmr,signoff,2.5,0,1.17,0,0,,"same run: top build 49 min (21.7 GiB), 23 clock cells swapped; signoff --release SIGNOFF PASS (30 passed) in 44 min: hold FF +1.19 / TT +1.17 ps, port skew 48.7 ps, 129.75 mW; flat timing PASS in func and shift at SS and FF (func SS +2.5, slices +47.4; hold FF +1.2); machine peak 42.3 GB used"
+release-09,93f5d6c,tmr_slice_eco,eco-signoff,47.5,0,0.85,0,0,,"same run: E1 slice 41 min (17.8 GiB), signoff --release SIGNOFF PASS (30 passed) in 19 min"
+release-09,93f5d6c,wabash_tmr_eco,eco-signoff,2.5,0,1.17,0,0,,"same run: E1 top byte for byte the frozen top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows, same stop with signoff 1.6d) in 41 min; flat timing PASS"
+release-09,93f5d6c,tmr_slice_eco2,eco-signoff,47.5,0,1.04,0,0,,"same run: E2 slice in metal alone 25 min (16.9 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 17 min, 15.02 mW"
+release-09,93f5d6c,wabash_tmr_eco2,eco-signoff,2.5,0,1.17,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 38 min, 129.69 mW; flat timing PASS; hand-off built"
+views-01,1338596,tmr_slice,views,,,,,,,"slice views over clock slews 0-80 ps and data slews 0-320 ps with setup and hold measured under the derates (make slice-grid-views) against flat timing on release run 9's databases (make model-error), 200 pins each: setup at SS scalar views +29.1 to +79.0 ps optimistic, grid views +0.9 to +1.5; hold at FF scalar +3.5 to +15.0, grid -0.5 to +0.9; not read by the top or sign-off yet"

@@ -25,21 +25,24 @@ under the release bars at both levels, and the late change E1 at the
 slice; the E1 top is `SIGNOFF OPEN` on sign-off's frozen check alone, an
 open tool item (Open items).
 
-Release 1.1 is not made yet. Release run 8 (commit 9dab053) ran `make
-signoff`, which now builds and signs off the frozen design, E1 and E2 in
-one chain, from a clean checkout in one go (4 h 19 min): 40 of its 43
-steps passed, with every sign-off verdict as required, but flat timing
-failed at all three pairs of levels by -1.6 ps of setup at SS on one path
-(runs/release-08-one-go.rst):
+Release 1.1 is commit 93f5d6c, built and signed off by release run 9
+(runs/release-09-one-go.rst): `make signoff` from a clean checkout with
+`build/` empty built and signed off the frozen design, E1 and E2 in one go
+in 4 h 18 min, and all 43 of its steps passed.
 
+- The frozen slice and top, the E1 slice and the E2 slice are `SIGNOFF
+  PASS` under the release bars (29, 30, 30 and 30 passed). The E1 and E2
+  tops are `SIGNOFF OPEN` (29 passed) on the frozen tool rows alone: each
+  is byte for byte the top that it starts from, which the stand-in checks
+  show, and sign-off's frozen check stops on such a start.
 - The second late change, E2 (a zero-window probe answers a delayed ACK,
   specification ECO E2), is a patch in `eco/` applied after E1's. It is
   laid out in metal alone on the E1 slice: its cone sits on 9 of the free
   spare gates, no cell, filler or tap is added, removed or moved, and
-  sign-off's frozen check finds no change in the base layers. In release
-  run 8 the E2 slice is `SIGNOFF PASS` under the release bars (30 passed),
-  and its top, byte for byte the E1 top, `SIGNOFF OPEN` (29 passed) on the
-  frozen tool rows alone.
+  sign-off's frozen check finds no change in the base layers.
+- Flat timing of both levels passes for the frozen design, E1 and E2, in
+  func and shift mode at SS and FF (func SS: top +2.5 ps, slices +47.4 ps;
+  hold at FF +1.2 ps at the top and +9.6 ps in the slices).
 - The detailed router's markers on a routed database read back, which
   stopped the E1 round after two passes, all came from the clock tree's
   non-default rules on the pin pieces that the router had tapered; with
@@ -47,17 +50,19 @@ failed at all three pairs of levels by -1.6 ps of setup at SS on one path
   none, and the E2 round routed to zero violations (slice run 16).
 - The top's worst setup path, `slice_rst_n` to station 0's gate, was taken
   at its cause by copies of the shared gates beside the clock root (top
-  run 17): the top's sign-off read setup +9.4 ps against +2.5. But the
-  reset then reached slice 0's pin with a 112 ps slew, which the slice's
-  timing model does not see, since its constraints are scalars at zero
-  input slew, and flat timing read -1.6 ps on the reset's path into
-  slice 0's input gate, where release run 7's top had at least 47.4 ps.
-  The copies are therefore off (`TOP_ROOT_COPIES=1` makes them). The top
-  built again without them on release run 8's slice (top run 18, commit
-  728382e) is `SIGNOFF PASS` under the release bars (30 passed) with
-  release run 7's figures (setup +2.5 ps, hold +1.17 ps), and flat timing
-  passes in every mode and corner. The E2 top built on it is `SIGNOFF OPEN`
-  on the frozen tool rows alone (29 passed), and flat timing of E2 passes.
+  run 17). The top's sign-off then read +9.4 ps against +2.5, but flat
+  timing read -1.6 ps on the reset's path into slice 0 (release run 8),
+  since the reset reached that slice with a 112 ps slew that the slice's
+  timing views did not see. The copies are off (`TOP_ROOT_COPIES=1` makes
+  them), and the top keeps +2.5 ps.
+
+After release 1.1, the slice's timing views were written again over a
+grid of input slews with the constraints measured under the derates
+(`make slice-grid-views`, runs/views-01-slew-grid.rst). At the slices'
+input pins of release run 9's top they agree with flat timing within about
+1.5 ps, where the views that sign-off reads are up to 79 ps optimistic for
+setup and 15 ps for hold. Neither the top's flow nor sign-off reads them
+yet.
 
 The late changes are patches in `eco/` with their benches and sign-off
 configurations. `signoff/pending` lists every open item with its figure.
@@ -72,7 +77,7 @@ the release bars (`--release`) where the table says so.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
 | 1.1, tried | 9dab053 | a582ced, runs/release-08-one-go.rst | release run 8 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing FAIL (-1.6 ps) | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL |
-| 1.1 | not made yet | - | - | - | - | - |
+| 1.1 | 93f5d6c | this row's commit, runs/release-09-one-go.rst | release run 9 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS |
 
 ## Targets and results
 
@@ -87,22 +92,23 @@ the SRAM's typical-only timing view or on its stated 1.8 mW are estimates.
 | Expiry delay, lone timer and tick while the sweep waits | specification, "Expiry delay": 106 cycles less one a pair | 93 (lone), 104 / 104 / 104 / 103 by pair | bench `+test=idle`, `+test=cases`, default seed |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 29 and 18 / 30 and 19 (design bench alone: 29 and 17 at both) | mutant run 2 (commit 4e77643), runs/mutants-02-gate-close.rst |
 | Line and branch coverage, slice / top | 90% | 99.8% and 99.2% / 99.9% and 99.5% | slice-14 (701e735) / top-15s (908f6b8) sign-off |
-| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | release run 8 (9dab053) / top-18 (728382e) sign-off with `--release` |
-| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.9 ps (FF) / +1.19 ps (FF) and +1.17 ps (TT) | release run 8 (9dab053) / top-18 (728382e) sign-off |
-| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | release run 8 (9dab053) / top-18 (728382e) sign-off |
+| Setup at SS, func, extracted, slice / top | met | +47.4 ps / +2.5 ps | release run 9 (93f5d6c) sign-off with `--release` |
+| Hold at FF and TT, func and shift, extracted, slice / top | met | +0.86 ps (FF) / +1.19 ps (FF) and +1.17 ps (TT) | release run 9 (93f5d6c) sign-off |
+| Port-register skew from the mean, slice / top | at most 58.8 ps | 21.3 ps / 48.7 ps | release run 9 (93f5d6c) sign-off |
 | Static IR drop, slice / top | 1.0% / 1.5% (2.5% in all) | 0.65% / 1.16% (VSS; VDD 1.00%), so 1.81% in all | slice-14 (701e735) / top-15s (908f6b8) |
 | DRC and LVS, slice / top | no class beyond a stock block's | clean / clean (DRC on 395 sampled windows of the top) | slice-14 (701e735) / top-15s (908f6b8) |
 | Power with the workload, top with slices | estimate | 129.75 mW (32 SRAMs at 1.8 mW each) | top-15s (908f6b8) sign-off |
-| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS), hold +1.2 ps at the top and +9.6 ps inside the slices (FF); on top run 17's top, -1.6 ps of setup (SS) into slice 0 | `make flat-timing` on release run 8's slice and top-18 (728382e), runs/release-08-one-go.rst; the miss: release run 8 (9dab053) |
+| Flat timing, both levels, func and shift, SS and FF | met | setup +2.5 ps (SS; slices +47.4), hold +1.2 ps at the top and +9.6 ps inside the slices (FF), the same for E1 and E2; on top run 17's top, -1.6 ps of setup (SS) into slice 0 | release run 9 (93f5d6c), runs/release-09-one-go.rst; the miss: release run 8 (9dab053) |
 | Channels between slices | at most 10 um | 5.13 um | top-01 (09ecb09) |
 | Idle standard-cell power | at most 15% of full load | 11.4% (6.18 of 54.04 mW) | own check on the final databases of slice-14 (701e735) and top-15s (908f6b8), runs/own-checks.rst |
 | Late change, slice: cells changed, nets routed again | spare gates used where they fit | 2 new cells, 1 spare gate, 4 removed; 12 nets | slice-15 (commit 9a5585b), runs/slice-15-eco-layout.rst |
-| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
-| Release bars (`--release`), slice / top / ECO slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 7 (commit ad307c8); ECO top: release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst |
+| Late change, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), a tool item | release run 9 (commit 93f5d6c), runs/release-09-one-go.rst |
+| Release bars (`--release`), slice / top / E1 slice / E2 slice / ECO top | SIGNOFF PASS | SIGNOFF PASS (29 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF PASS (30 passed) / SIGNOFF FAIL on frozen and goals (29 passed), a tool item | release run 9 (commit 93f5d6c); ECO top: release run 6 on release run 5's databases (commit c266a43), runs/release-06-thread-count.rst; the chain signs off the ECO tops without `--release` |
 | E2, slice: cells changed, nets routed again | metal alone, no cell added, removed, resized or moved | 9 spare gates rewired, no cell touched, base layers unchanged; 26 nets (goal at most 26) | slice-16 (a246f50), runs/slice-16-eco2-metal.rst |
-| E2, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), tool rows | release run 8 (9dab053), on top run 17's top, runs/release-08-one-go.rst |
+| E2, sign-off slice / top | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed) / SIGNOFF OPEN on frozen and goals (29 passed), tool rows | release run 9 (93f5d6c), runs/release-09-one-go.rst |
 | `make signoff-eco` after it, same checkout | the late change signed off at both levels | every step passed: ECO slice SIGNOFF PASS with `--release`, ECO top SIGNOFF OPEN on the frozen tool item, its stand-in check passing, flat timing of the ECO, hand-off of both designs (2 h 7 min) | release run 7 (commit ad307c8) |
-| `make signoff` with E1 and E2, from a clean checkout | every level signed off in one go | 40 of 43 steps passed in one go (4 h 19 min): frozen, E1 and E2 slices and the frozen top SIGNOFF PASS with `--release`, both ECO tops SIGNOFF OPEN on their tool rows; flat timing FAILED at all three pairs (-1.6 ps, top run 17's copies) | release run 8 (commit 9dab053), runs/release-08-one-go.rst |
+| `make signoff` with E1 and E2, from a clean checkout | every level signed off in one go | all 43 steps passed in one go (4 h 18 min, peak 42.3 GB used of 48): frozen, E1 and E2 slices and the frozen top SIGNOFF PASS with `--release`, both ECO tops SIGNOFF OPEN on their tool rows, flat timing PASS at all three pairs, every own check and its bad input, hand-off | release run 9 (commit 93f5d6c), runs/release-09-one-go.rst |
+| Earlier try of the same | | 40 of 43 steps passed in one go (4 h 19 min): frozen, E1 and E2 slices and the frozen top SIGNOFF PASS with `--release`, both ECO tops SIGNOFF OPEN on their tool rows; flat timing FAILED at all three pairs (-1.6 ps, top run 17's copies) | release run 8 (commit 9dab053), runs/release-08-one-go.rst |
 | `make signoff` (frozen design only) from a clean checkout | both levels signed off in one go | every step passed in one go: slice and top SIGNOFF PASS with `--release`, flat timing, every own check and its bad input, hand-off (3 h 19 min) | release run 7 (commit ad307c8), runs/release-07-one-go.rst |
 | Earlier tries of the same | | stopped in the own checks / in the ECO top's sign-off / top SIGNOFF FAIL on routing (tool killed out of memory), stopped in the ECO top's sign-off | release runs 2 (e0d05ee), 3 (15ca16e) and 5 (c266a43) |
 
@@ -122,7 +128,7 @@ needs `python3-docutils`.
 | `make slice-final slice-final-views` | The slice from synthesis to its routed database, GDS and views for the top |
 | `make top-final` | The top from synthesis through its ECO to its routed database and GDS, on the routed slice's views (run the slice's targets first) |
 | `make flat-timing` | Flat timing of both levels in sta, from the sign-off runs' netlists and parasitics |
-| `make slice-grid-views`, `make model-error` | The slice's timing views over a grid of input slews (`build/tmr_slice/views_grid`, not yet read by the top or sign-off), and the top's slack at the slices' input pins through the scalar views and the grid views against flat timing (`build/model_error/summary.txt`) |
+| `make slice-grid-views`, `make model-error` | The slice's timing views over a grid of input slews, with setup and hold measured under the derates (`build/tmr_slice/views_grid`, not yet read by the top or sign-off), and the top's slack at the slices' input pins through the scalar views and the grid views against flat timing, on the sign-off folders of both levels (`build/model_error/summary.txt`, about 10 minutes) |
 | `make own-checks` | The project's own checks (scan shift, four-state reset, SLVT share, idle power, clock insertion, both floorplans, both gated-against-free miters) |
 | `make eco-src`, `make eco-bench` | The late change: a copy of `rtl/` and `tb/` under `build/eco/src` with `eco/zero_echo.patch` applied, and its bench |
 | `make slice-eco-synth slice-eco-edit` | The late change's functional edit on the routed slice, up to the placed edit and its equivalence proof (`SLICE_ECO_STOP=placed`) |
@@ -160,21 +166,22 @@ and the idle-power check's bench builds ran together.
 
 Each item below is either a row in `signoff/pending` or a known gap.
 
-- **Release 1.1 not made.** Release run 8 ran the whole chain in one go
-  and failed only flat timing, on the top of run 17. The top without the
-  root copies (top run 18) and the E2 top on it were built and judged
-  after it (runs/release-08-one-go.rst), but `make signoff` has not yet
-  run again in one go on that commit, and the E1 top on top run 18 was
-  built but not signed off.
-- **The slice's timing model ignores input slew.** `write_timing_model`
-  writes the slice's setup and hold constraints as scalars at zero input
-  slew. For `rst_n` at SS the setup constraint is -45.8 ps at zero slew and
-  -15.9 ps at 100 ps, so the top's sign-off and its flow read paths into a
-  slice too well where the top's slew at the pin is high. Flat timing (`make
-  flat-timing`, in the chain) times both levels together and is the check
-  that catches it; release run 8 is the case. Views with constraints in
-  tables over input slew, or a bound on the slew at the slice's pins on
-  paths with little slack, are not written yet.
+- **The slice's timing views that the top reads are optimistic.**
+  `write_timing_model` writes the slice's setup and hold constraints as
+  scalars at zero input slew and without the derates, and its
+  clock-to-output arcs at zero clock slew. At the 200 slice input pins with
+  the least slack in release run 9's top, the top reads through them setup
+  slack 29 to 79 ps better than flat timing at SS, and hold slack 3 to 15
+  ps better at FF (runs/views-01-slew-grid.rst). The top's sign-off and its
+  flow therefore read paths into a slice too well, most where the top's
+  slew at the pin is high; flat timing (`make flat-timing`, in the chain)
+  times both levels together and is the check that catches it (release run
+  8 is the case). In release 1.1 the slice pins keep at least 213 ps of
+  setup and 59.7 ps of hold in flat timing. Views over a grid of input
+  slews with constraints measured under the derates (`make
+  slice-grid-views`) agree with flat timing within 1.5 ps there, but the
+  top's flow and sign-off do not read them yet: that changes the top's
+  build, which needs a release run of its own.
 - **The ECO tops' frozen checks (`signoff/pending`, tool).** The late
   changes lie inside the slice, whose abstract is unchanged, and the top's
   timing ECO swaps no cell, so the E1 top's database is byte for byte the
@@ -186,7 +193,7 @@ Each item below is either a row in `signoff/pending` or a known gap.
   each compares the two top databases and fails on the routed top before
   its ECO. The ECO tops cannot pass `--release` while these rows stand.
 - **Margins at the top.** Setup at SS is +2.5 ps and hold +1.17 ps (TT)
-  and +1.19 ps (FF) (top run 18, as in release run 7). Top run 17's copies
+  and +1.19 ps (FF) (release run 9, as in top run 18 and release run 7). Top run 17's copies
   of the shared gates beside the root raised the top's sign-off setup to
   +9.4 ps but cost at least 49 ps in flat timing on the reset's path into
   slice 0 (release run 8), so they are off. The threshold-voltage ECO's
