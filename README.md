@@ -77,7 +77,7 @@ the release bars (`--release`) where the table says so.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | SIGNOFF PASS / SIGNOFF PASS, both `--release` | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool item | not made |
 | 1.1, tried | 9dab053 | a582ced, runs/release-08-one-go.rst | release run 8 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing FAIL (-1.6 ps) | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing FAIL |
-| 1.1 | 93f5d6c | this row's commit, runs/release-09-one-go.rst | release run 9 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS |
+| 1.1 | 93f5d6c | d9a9f40, runs/release-09-one-go.rst | release run 9 | SIGNOFF PASS / SIGNOFF PASS, both `--release`; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS | SIGNOFF PASS `--release` / SIGNOFF OPEN on the frozen tool rows; flat timing PASS |
 
 ## Targets and results
 
