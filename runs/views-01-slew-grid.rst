@@ -90,6 +90,17 @@ wrote their results in full and then exited with status 1 after the line
 "Usage: help [pattern]"; the cause was not found. The sessions that read
 the leaf loads, which ``make model-error`` runs, did not show it.
 
+Sign-off through the grid views
+-------------------------------
+
+``signoff run signoff/wabash_tmr.toml --only timing -D
+views=build/gridviews_for_signoff --out build/signoff/wabash_tmr_gridviews
+-j 4`` on release run 9's top, with that folder holding the slice's LEF and
+the three grid views (01:35 to 01:41): all 8 timing checks passed, with
+``setup_slack_ns=0.002548 hold_slack_ns=0.001172 timed_endpoints=21699``,
+the figures of the release run's sign-off through the scalar views. Sign-off
+reads the tables, and the top's worst paths do not end at a slice pin.
+
 Open
 ----
 

@@ -61,8 +61,9 @@ grid of input slews with the constraints measured under the derates
 (`make slice-grid-views`, runs/views-01-slew-grid.rst). At the slices'
 input pins of release run 9's top they agree with flat timing within about
 1.5 ps, where the views that sign-off reads are up to 79 ps optimistic for
-setup and 15 ps for hold. Neither the top's flow nor sign-off reads them
-yet.
+setup and 15 ps for hold. Sign-off's timing checks of release run 9's top
+through them gave its figures again (+2.5 ps, +1.17 ps). Neither the top's
+flow nor sign-off reads them yet.
 
 The late changes are patches in `eco/` with their benches and sign-off
 configurations. `signoff/pending` lists every open item with its figure.
