@@ -68,9 +68,9 @@ An error above zero means the view reads more slack than flat timing. The
 views that sign-off reads are optimistic at every one of these pins, by up
 to 79 ps for setup (at pins with 240 to 280 ps of slew) and 15 ps for hold.
 On slice 0's ``rst_n``, the path of release run 8's miss, the scalar view
-reads 255.4 ps, the grid view 214.1 and flat timing 213.1. In this top no
-slice pin comes near a miss either way: flat timing leaves at least 213.1
-ps of setup and 59.7 ps of hold at them.
+reads 255.4 ps, the grid view 214.1 and flat timing 213.1. At these pins
+flat timing leaves at least 213.1 ps of setup and 59.7 ps of hold, and
+flat timing of the whole design passed in release run 9.
 
 Steps to the result
 -------------------

@@ -177,8 +177,9 @@ Each item below is either a row in `signoff/pending` or a known gap.
   flow therefore read paths into a slice too well, most where the top's
   slew at the pin is high; flat timing (`make flat-timing`, in the chain)
   times both levels together and is the check that catches it (release run
-  8 is the case). In release 1.1 the slice pins keep at least 213 ps of
-  setup and 59.7 ps of hold in flat timing. Views over a grid of input
+  8 is the case). In release 1.1 the 200 slice pins with the least slack
+  through the views keep at least 213 ps of setup and 59.7 ps of hold in
+  flat timing. Views over a grid of input
   slews with constraints measured under the derates (`make
   slice-grid-views`) agree with flat timing within 1.5 ps there, but the
   top's flow and sign-off do not read them yet: that changes the top's
