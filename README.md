@@ -58,10 +58,11 @@ in 4 h 18 min, and all 43 of its steps passed.
 
 After release 1.1, the slice's timing views were written again over a
 grid of input slews with the constraints measured under the derates
-(`make slice-grid-views`, runs/views-01-slew-grid.rst). At the slices'
-input pins of release run 9's top they agree with flat timing within about
-1.5 ps, where the views that sign-off reads are up to 79 ps optimistic for
-setup and 15 ps for hold. Sign-off's timing checks of release run 9's top
+(`make slice-grid-views`, runs/views-01-slew-grid.rst). At the 200 slice
+input pins of release run 9's top with the least setup slack (SS) and the
+200 with the least hold slack (FF), they agree with flat timing within
+about 1.5 ps, where the views that sign-off reads are up to 79 ps
+optimistic for setup and 15 ps for hold. Sign-off's timing checks of release run 9's top
 through them gave its figures again (+2.5 ps, +1.17 ps). Neither the top's
 flow nor sign-off reads them yet.
 
