@@ -111,55 +111,43 @@ $(SLICE_DIR)/tmr_slice.gds: $(HASHDIR)/slice-gds.sha
 	$(SLICE_STAGES)/gds.sh $(SLICE_DIR)
 slice-final: $(SLICE_DIR)/tmr_slice.gds
 
-# Views of the routed slice for the top, each corner in a session of its own.
-# The SS session extracts the SPEF that the others read, so it runs first.
-SLICE_VIEWS := $(SLICE_DIR)/views
-$(eval $(call content_stamp,slice-final-views,$(SLICE_DIR)/11_final.odb $(SLICE_STAGES)/views.tcl))
-$(HASHDIR)/slice-final-views.sha: $(SLICE_DIR)/11_final.odb
-$(SLICE_VIEWS)/tmr_slice.lef: $(HASHDIR)/slice-final-views.sha
-	mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner SLICE_BUILD=$(SLICE_DIR) THREADS=$(THREADS) \
-		openroad -exit -no_init -no_splash -threads $(THREADS) \
-		-log $(SLICE_DIR)/logs/views_$$corner.log $(SLICE_STAGES)/views.tcl || exit 1; \
-	done
-slice-final-views: $(SLICE_VIEWS)/tmr_slice.lef
-
-# Views over a grid of input slews (ps), not yet read by the top or by
-# sign-off: one model a pair of clock and data slews, each corner in a
-# session of its own, joined by merge_views.py into tables over the slews.
-# make model-error compares them with the scalar views against flat timing.
-SLICE_GRID := $(SLICE_DIR)/views_grid
+# Views of the routed slice for the top, the sign-off and the hand-off
+# (flow/tmr_slice/views.sh): parasitics, abstract and netlist, and timing
+# views at SS, TT and FF over a grid of input slews (ps), with setup and hold
+# measured under the derates and each input pin limited to the grid's edge.
+# The scalar models at zero slew stay in views/scalar for make model-error.
+# The rule serves the frozen slice and both ECO slices (1: stamp name,
+# 2: slice folder).
+SLICE_VIEW_SCRIPTS := $(SLICE_STAGES)/views.sh $(SLICE_STAGES)/views.tcl $(SLICE_STAGES)/views_grid.tcl \
+	$(SLICE_STAGES)/merge_views.py
 GRID_CLK_SLEWS := 0 20 40 80
 GRID_DATA_SLEWS := 0 40 80 160 320
-$(eval $(call content_stamp,slice-grid-views,$(SLICE_DIR)/11_final.odb $(SLICE_VIEWS)/tmr_slice.spef \
-	$(SLICE_STAGES)/views_grid.tcl $(SLICE_STAGES)/merge_views.py))
-$(HASHDIR)/slice-grid-views.sha: $(SLICE_VIEWS)/tmr_slice.lef
-$(SLICE_GRID)/tmr_slice_FF.lib: $(HASHDIR)/slice-grid-views.sha
-	rm -rf $(SLICE_GRID)
-	mkdir -p $(SLICE_GRID)/models $(SLICE_DIR)/logs
-	pids=""; for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner SLICE_BUILD=$(SLICE_DIR) GRID_DIR=$(SLICE_GRID)/models THREADS=1 \
-		GRID_CLK_SLEWS="$(GRID_CLK_SLEWS)" GRID_DATA_SLEWS="$(GRID_DATA_SLEWS)" \
-		openroad -exit -no_init -no_splash -threads 1 \
-		-log $(SLICE_DIR)/logs/views_grid_$$corner.log $(SLICE_STAGES)/views_grid.tcl \
-		> /dev/null 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then echo "slice-grid-views: a session failed, see $(SLICE_DIR)/logs/views_grid_*.log"; exit 1; fi
-	for corner in SS TT FF; do \
-		python3 $(SLICE_STAGES)/merge_views.py --corner $$corner --clk-slews "$(GRID_CLK_SLEWS)" \
-			--data-slews "$(GRID_DATA_SLEWS)" --grid $(SLICE_GRID)/models \
-			--out $(SLICE_GRID)/tmr_slice_$$corner.lib || exit 1; \
-	done
-slice-grid-views: $(SLICE_GRID)/tmr_slice_FF.lib
+define slice_views_rule
+$$(HASHDIR)/$(1).vars: FORCE
+	@mkdir -p $$(@D)
+	@echo "$$(GRID_CLK_SLEWS) / $$(GRID_DATA_SLEWS)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(eval $(call content_stamp,$(1),$(2)/11_final.odb $(SLICE_VIEW_SCRIPTS) $(HASHDIR)/$(1).vars))
+$(HASHDIR)/$(1).sha: $(2)/11_final.odb $(HASHDIR)/$(1).vars
+$(2)/views/tmr_slice.lef: $(HASHDIR)/$(1).sha
+	GRID_CLK_SLEWS="$$(GRID_CLK_SLEWS)" GRID_DATA_SLEWS="$$(GRID_DATA_SLEWS)" THREADS=$$(THREADS) \
+		$(SLICE_STAGES)/views.sh $(2)
+$(2)/views/tmr_slice_SS.lib $(2)/views/tmr_slice_TT.lib $(2)/views/tmr_slice_FF.lib \
+	$(2)/views/tmr_slice.spef $(2)/views/tmr_slice.v: $(2)/views/tmr_slice.lef
+endef
+SLICE_VIEWS := $(SLICE_DIR)/views
+$(eval $(call slice_views_rule,slice-final-views,$(SLICE_DIR)))
+slice-final-views: $(SLICE_VIEWS)/tmr_slice.lef
+slice-grid-views: slice-final-views
 
 # The merge takes a good grid and refuses a spoilt one
 merge-views-selftest:
 	scripts/merge_views_selftest.sh
 
-# The top through the scalar and the grid views against flat timing, at the
-# slices' input pins, on the sign-off folders of both levels
-model-error: $(SLICE_GRID)/tmr_slice_FF.lib
+# The top through the scalar views and the views over input slew against
+# flat timing, at the slices' input pins, on the sign-off folders of both
+# levels, and the largest slew at the slices' pins at each corner
+model-error: $(SLICE_VIEWS)/tmr_slice.lef
 	THREADS=$(THREADS) scripts/model_error.sh
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks

@@ -55,16 +55,8 @@ $(HASHDIR)/slice-eco-gds.sha: $(ECO_SLICE_DIR)/11_final.def
 $(ECO_SLICE_DIR)/tmr_slice.gds: $(HASHDIR)/slice-eco-gds.sha
 	$(SLICE_STAGES)/gds.sh $(ECO_SLICE_DIR)
 
-# Views at SS, TT and FF, each corner in a session of its own
-$(eval $(call content_stamp,slice-eco-views,$(ECO_SLICE_DIR)/11_final.odb $(SLICE_STAGES)/views.tcl))
-$(HASHDIR)/slice-eco-views.sha: $(ECO_SLICE_DIR)/11_final.odb
-$(ECO_SLICE_VIEWS)/tmr_slice.lef: $(HASHDIR)/slice-eco-views.sha
-	mkdir -p $(ECO_SLICE_VIEWS) $(ECO_SLICE_DIR)/logs
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner SLICE_BUILD=$(ECO_SLICE_DIR) THREADS=$(THREADS) \
-		openroad -exit -no_init -no_splash -threads $(THREADS) \
-		-log $(ECO_SLICE_DIR)/logs/views_$$corner.log $(SLICE_STAGES)/views.tcl || exit 1; \
-	done
+# Views at SS, TT and FF over input slew, as the frozen slice's
+$(eval $(call slice_views_rule,slice-eco-views,$(ECO_SLICE_DIR)))
 slice-eco: $(ECO_SLICE_DIR)/tmr_slice.gds $(ECO_SLICE_VIEWS)/tmr_slice.lef
 
 # The top on the ECO slice's views. Its wires stay only if the slice's

@@ -47,16 +47,8 @@ $(HASHDIR)/slice-eco2-gds.sha: $(ECO2_SLICE_DIR)/11_final.def
 $(ECO2_SLICE_DIR)/tmr_slice.gds: $(HASHDIR)/slice-eco2-gds.sha
 	$(SLICE_STAGES)/gds.sh $(ECO2_SLICE_DIR)
 
-# Views at SS, TT and FF, each corner in a session of its own
-$(eval $(call content_stamp,slice-eco2-views,$(ECO2_SLICE_DIR)/11_final.odb $(SLICE_STAGES)/views.tcl))
-$(HASHDIR)/slice-eco2-views.sha: $(ECO2_SLICE_DIR)/11_final.odb
-$(ECO2_SLICE_VIEWS)/tmr_slice.lef: $(HASHDIR)/slice-eco2-views.sha
-	mkdir -p $(ECO2_SLICE_VIEWS) $(ECO2_SLICE_DIR)/logs
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner SLICE_BUILD=$(ECO2_SLICE_DIR) THREADS=$(THREADS) \
-		openroad -exit -no_init -no_splash -threads $(THREADS) \
-		-log $(ECO2_SLICE_DIR)/logs/views_$$corner.log $(SLICE_STAGES)/views.tcl || exit 1; \
-	done
+# Views at SS, TT and FF over input slew, as the frozen slice's
+$(eval $(call slice_views_rule,slice-eco2-views,$(ECO2_SLICE_DIR)))
 slice-eco2: $(ECO2_SLICE_DIR)/tmr_slice.gds $(ECO2_SLICE_VIEWS)/tmr_slice.lef
 
 # The top on the E2 slice's views, from the E1 top, which is the frozen top

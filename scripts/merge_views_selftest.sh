@@ -33,6 +33,15 @@ for line in \
         status=1
     fi
 done
+# The clock pin is limited at the last clock slew, the data input at the
+# last data slew, and the output not at all
+limits=$(awk '/pin\("/ { pin = $0 } /max_transition/ { print pin, $0 }' $dir/good.lib | tr -s ' ')
+expected=$' pin("clk") { max_transition : 20.00000;\n pin("rst_n") { max_transition : 40.00000;'
+if [[ $limits != "$expected" ]]; then
+    echo "FAIL: the merged model's max_transition lines are not the grid's edges:"
+    echo "$limits"
+    status=1
+fi
 if grep -q '(scalar)' $dir/good.lib; then
     echo "FAIL: the merged model of the good grid keeps a scalar"
     status=1
@@ -44,7 +53,8 @@ for pair in \
     "frame:line differs from the zero-slew model" \
     "values:no values line" \
     "edge:changes with the data slew" \
-    "checks:rst_n: no measured setup_rising rise_constraint at clock slew 20 and data slew 40"; do
+    "checks:rst_n: no measured setup_rising rise_constraint at clock slew 20 and data slew 40" \
+    "limit:the zero-slew model already has a max_transition"; do
     fault=${pair%%:*}
     reason=${pair#*:}
     python3 $cases $dir/$fault $fault || exit 1

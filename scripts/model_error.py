@@ -1,11 +1,68 @@
 #!/usr/bin/env python3
 """Tabulate the slice views' error against flat timing (scripts/model_error.sh).
 
-Reads DIR/{scalar,grid,flat}_{SS,FF}.txt and DIR/pins_{SS,FF}.txt, writes
-DIR/pins.csv and DIR/summary.txt, and prints the summary. Any pin of a list
-that a session did not time, or an unparsed line, stops it.
+Usage: model_error.py DIR VIEWS
+
+Reads DIR/{scalar,grid,flat}_{SS,FF}.txt, DIR/pins_{SS,FF}.txt and
+DIR/slews_{SS,TT,FF}.txt, and the max_transition limits of the views in
+VIEWS/tmr_slice_{SS,TT,FF}.lib; writes DIR/pins.csv and DIR/summary.txt,
+and prints the summary. Any pin of a list that a session did not time, an
+unparsed line, a view without its pin limits, or a slew beyond them stops
+it with status 1.
 """
+import re
 import sys
+
+LIMIT_PIN_RE = re.compile(r'^\s*pin\("([^"]+)"\) \{\s*$')
+LIMIT_RE = re.compile(r'^\s*max_transition : ([0-9.]+);\s*$')
+
+
+def read_limits(path):
+    """The clock pin's max_transition and the one limit of every other input."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split('\n')
+    except OSError as error:
+        sys.exit(f'model-error: FAIL: cannot read {path}: {error}')
+    pin = None
+    clock = None
+    others = set()
+    for line in lines:
+        match = LIMIT_PIN_RE.match(line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = LIMIT_RE.match(line)
+        if match:
+            if pin == 'clk':
+                clock = float(match.group(1))
+            else:
+                others.add(float(match.group(1)))
+    if clock is None or len(others) != 1:
+        sys.exit(f'model-error: FAIL: {path} does not limit the clock pin and every other input to one edge each')
+    return clock, others.pop()
+
+
+def read_slews(path):
+    """{group: (slew, pin, count)} for clock, data and scan."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split('\n')
+    except OSError as error:
+        sys.exit(f'model-error: FAIL: cannot read {path}: {error}')
+    if 'end' not in lines:
+        sys.exit(f'model-error: FAIL: {path} has no end line')
+    slews = {}
+    for line in lines:
+        fields = line.split()
+        if not fields or fields[0] == 'end':
+            continue
+        if len(fields) != 5 or fields[0] != 'slew' or fields[1] not in ('clock', 'data', 'scan'):
+            sys.exit(f'model-error: FAIL: {path}: unparsed line: {line}')
+        slews[fields[1]] = (float(fields[3]), fields[2], int(fields[4]))
+    if sorted(slews) != ['clock', 'data', 'scan']:
+        sys.exit(f'model-error: FAIL: {path} lacks a group of pins')
+    return slews
 
 
 def read(path, flat):
@@ -28,9 +85,22 @@ def read(path, flat):
 
 
 def main():
-    out = sys.argv[1]
+    if len(sys.argv) != 3:
+        sys.exit('usage: model_error.py DIR VIEWS')
+    out, views = sys.argv[1], sys.argv[2]
     rows = []
     summary = []
+    beyond = []
+    for corner in ('SS', 'TT', 'FF'):
+        clock_limit, data_limit = read_limits(f'{views}/tmr_slice_{corner}.lib')
+        slews = read_slews(f'{out}/slews_{corner}.txt')
+        parts = []
+        for group, limit in (('data', data_limit), ('scan', data_limit), ('clock', clock_limit)):
+            slew, pin, count = slews[group]
+            parts.append(f'{group} {slew:.1f} ps at {pin} ({count} pins, limit {limit:g})')
+            if slew > limit:
+                beyond.append(f'{corner} {group} {slew:.1f} ps at {pin} beyond the views\' {limit:g} ps')
+        summary.append(f'{corner} largest slew into slice pins: ' + '; '.join(parts))
     for corner, check in (('SS', 'setup'), ('FF', 'hold')):
         scalar = read(f'{out}/scalar_{corner}.txt', False)
         grid = read(f'{out}/grid_{corner}.txt', False)
@@ -66,9 +136,13 @@ def main():
     with open(f'{out}/pins.csv', 'w') as handle:
         handle.write('corner,check,pin,slew_ps,scalar_ps,grid_ps,flat_ps,scalar_error_ps,grid_error_ps\n')
         handle.write('\n'.join(rows) + '\n')
+    for line in beyond:
+        summary.append(f'FAIL: {line}')
     with open(f'{out}/summary.txt', 'w') as handle:
         handle.write('\n'.join(summary) + '\n')
     print('\n'.join(summary))
+    if beyond:
+        sys.exit('model-error: FAIL: the top drives a slice pin beyond the views\' tables')
 
 
 if __name__ == '__main__':

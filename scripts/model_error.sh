@@ -2,22 +2,27 @@
 # Compare the top's timing through the slice's timing models with flat
 # timing, at every slice input pin with little slack, in func mode: setup at
 # SS and hold at FF. For each pin it gives the slack that the top reads with
-# the scalar views (build/tmr_slice/views, as sign-off reads them) and with
-# the views over a grid of input slews (build/tmr_slice/views_grid), and the
+# the scalar views (build/tmr_slice/views/scalar, at zero input slew and
+# without derates) and with the views over input slew that the top's flow,
+# sign-off and the hand-off read (build/tmr_slice/views), and the
 # slack of the worst path through the pin in flat timing, for the
 # MODEL_PINS pins (200) with the least slack through either view. A view's
 # error is its slack less the flat one: above zero it is optimistic. Flat
 # timing takes the least slack at the pin's leaf loads inside the slice;
 # MODEL_THROUGH=1 asks for the worst path through the pin instead, which is
 # slower (about 14 s a pin here) and gave the same slacks within 0.01 ps.
+# At SS, TT and FF it also reads the largest slew that the top drives into
+# the slices' clock, scan and other input pins through the views over input
+# slew, and stops if one lies beyond the max_transition that the views give
+# the pin, which is the edge of their tables.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 out=${MODEL_ERROR_DIR:-build/model_error}
 slice_dir=${MODEL_SLICE_DIR:-build/signoff/tmr_slice}
 top_dir=${MODEL_TOP_DIR:-build/signoff/wabash_tmr}
-scalar_dir=${MODEL_SCALAR_DIR:-build/tmr_slice/views}
-grid_dir=${MODEL_GRID_DIR:-build/tmr_slice/views_grid}
+grid_dir=${MODEL_VIEWS_DIR:-build/tmr_slice/views}
+scalar_dir=${MODEL_SCALAR_DIR:-$grid_dir/scalar}
 pin_count=${MODEL_PINS:-200}
 threads=${THREADS:-4}
 (( threads > 4 )) && threads=4
@@ -34,8 +39,10 @@ need "$slice_dir/layout/final.v"
 need "$top_dir/layout/final.v"
 for corner in SS FF; do
     need "$slice_dir/parasitics/$corner.spef"
-    need "$top_dir/parasitics/$corner.spef"
     need "$scalar_dir/tmr_slice_$corner.lib"
+done
+for corner in SS TT FF; do
+    need "$top_dir/parasitics/$corner.spef"
     need "$grid_dir/tmr_slice_$corner.lib"
 done
 (( problems )) && { echo "FAIL: model-error: inputs missing"; exit 1; }
@@ -70,6 +77,16 @@ for corner in SS FF; do
 done
 (( problems )) && exit 1
 
+# The largest slews into the slices' pins at each corner
+for corner in SS TT FF; do
+    run "slews_$corner" MODEL_KIND=slews MODEL_CORNER=$corner MODEL_LIB="$grid_dir/tmr_slice_$corner.lib" \
+        TOP_SPEF="$top_dir/parasitics/$corner.spef" &
+done
+for corner in SS TT FF; do
+    wait -n || problems=1
+done
+(( problems )) && exit 1
+
 # The pins to time flat: setup at SS and hold at FF, least slack first
 for corner in SS FF; do
     check=setup
@@ -86,4 +103,8 @@ wait -n || problems=1
 wait -n || problems=1
 (( problems )) && exit 1
 
-python3 scripts/model_error.py "$out"
+if ! python3 scripts/model_error.py "$out" "$grid_dir"; then
+    echo "FAIL: model-error: see $out/summary.txt"
+    exit 1
+fi
+echo "PASS: model-error: views of $grid_dir against flat timing of $slice_dir and $top_dir, every slice pin inside the views' tables"

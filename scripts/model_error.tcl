@@ -2,6 +2,8 @@
 # at the slices' input pins, in func mode at one corner. MODEL_KIND:
 #   views: the top's netlist with the slice as a block from MODEL_LIB; the
 #          setup and hold slack at each slice input pin, with its slew
+#   slews: the same as views; the largest slew that the top drives into the
+#          slices' clock pins, scan pins and other input pins
 #   flat:  both netlists with their parasitics, as flat timing reads them;
 #          the slack of the worst path through each pin that PIN_LIST names,
 #          the least slack at its leaf loads inside the slice (or, with
@@ -19,7 +21,7 @@ foreach vt {L R SL} {
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-if {$kind eq "views"} {
+if {$kind in {views slews}} {
   read_liberty $::env(MODEL_LIB)
 } else {
   read_verilog $::env(SLICE_NETLIST)
@@ -62,7 +64,37 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 set handle [open $out w]
-if {$kind eq "views"} {
+if {$kind eq "slews"} {
+  # The worst slew, rising or falling, at each kind of slice input pin
+  set worst {}
+  foreach name $slices {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {VDD VSS}} continue
+      set group data
+      if {$port eq "clk"} {
+        set group clock
+      } elseif {$port eq "scan_en" || [string match scan_in* $port]} {
+        set group scan
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        error "model_error: no slew at [get_full_name $pin]"
+      }
+      dict incr counts $group
+      if {![dict exists $worst $group] || $slew > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  foreach group {clock data scan} {
+    if {![dict exists $worst $group]} {
+      error "model_error: no slice $group pins"
+    }
+    lassign [dict get $worst $group] slew pin
+    puts $handle [format "slew %s %s %.2f %d" $group $pin $slew [dict get $counts $group]]
+  }
+} elseif {$kind eq "views"} {
   # Every slice input pin but the clock's, slack at the pin and its slew
   set pins {}
   foreach name $slices {

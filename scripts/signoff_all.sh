@@ -186,6 +186,17 @@ flat() {
     fi
 }
 
+# Compare a slice's shipped views with flat timing at the slices' input
+# pins, on the sign-off folders of a pair of levels, and read the largest
+# slew into a slice pin at each corner (1: folder, 2: slice run, 3: top run,
+# 4: the slice's views, 5: step name)
+model_error() {
+    local dir=$1 slice_run=$2 top_run=$3 views=$4 name=$5
+    check_step "$name" "" $make_command --no-print-directory model-error THREADS="$threads" MODEL_ERROR_DIR="$dir" \
+        MODEL_SLICE_DIR=build/signoff/$slice_run MODEL_TOP_DIR=build/signoff/$top_run MODEL_VIEWS_DIR="$views"
+    sed 's/^/    /' "$dir/summary.txt" 2>/dev/null | tee -a "$summary"
+}
+
 # Name the commit, and say whether the tree differs from it
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
@@ -238,6 +249,7 @@ top_branch() {
         --out build/signoff/wabash_tmr -j "$threads" || return 1
     raise top-signoff
     flat build/flat tmr_slice wabash_tmr flat-timing flat_timing
+    model_error build/model_error tmr_slice wabash_tmr build/tmr_slice/views model-error
 }
 
 # The idle-power check, the longest own check, in a branch of its own
@@ -302,6 +314,7 @@ eco_top_branch() {
         --out build/signoff/wabash_tmr_eco -j "$threads" || return 1
     raise eco-top-signoff
     flat build/flat_eco tmr_slice_eco wabash_tmr_eco flat-timing-eco flat_timing_eco
+    model_error build/model_error_eco tmr_slice_eco wabash_tmr_eco build/tmr_slice_eco/views model-error-eco
 }
 
 eco2_top_branch() {
@@ -317,6 +330,7 @@ eco2_top_branch() {
     signoff_step eco2-top-signoff signoff run signoff/wabash_tmr_eco2.toml \
         --out build/signoff/wabash_tmr_eco2 -j "$threads" || return 1
     flat build/flat_eco2 tmr_slice_eco2 wabash_tmr_eco2 flat-timing-eco2 flat_timing_eco2
+    model_error build/model_error_eco2 tmr_slice_eco2 wabash_tmr_eco2 build/tmr_slice_eco2/views model-error-eco2
 }
 
 # Raise the flags of what an ECO scope starts from, building it where

@@ -13,7 +13,11 @@ This script takes the model at zero slews as the frame and replaces
     slew (the data slew) and the related pin's slew (the clock slew), from
     the measured constraints,
   - each clock-to-output arc with a table over the clock's slew and the load,
-  - each clock-tree path with a table over the clock's slew.
+  - each clock-tree path with a table over the clock's slew,
+
+and gives every input pin a max_transition at the grid's edge (the clock
+pin the last clock slew, every other input the last data slew), so that
+the top's repair and sign-off keep each slice pin inside the tables.
 
 The grid's models must agree in every other line; any line that differs, a
 missing point, a port without a measured constraint where the model has an
@@ -21,6 +25,7 @@ arc, or an unparsed line stops the merge with an error.
 
 Usage: merge_views.py --corner SS --clk-slews "0 20 40 80"
                       --data-slews "0 40 80 160 320" --grid DIR --out FILE
+                      [--clock-pin clk]
 """
 import argparse
 import re
@@ -32,6 +37,7 @@ VALUES_RE = re.compile(r'^\s*values\("([^"]*)"\);\s*$')
 PIN_RE = re.compile(r'^\s*pin\("([^"]+)"\) \{\s*$')
 TYPE_RE = re.compile(r'^\s*timing_type : (\w+);\s*$')
 TEMPLATE_END = 'lu_table_template(template_1) {'
+DIRECTION_RE = re.compile(r'^(\s*)direction : (input|output|inout);\s*$')
 
 
 class MergeError(Exception):
@@ -146,7 +152,41 @@ def fmt(values):
     return ', '.join(f'{v:.5f}' for v in values)
 
 
-def merge(corner, clk_slews, data_slews, grid, out):
+def limit_slews(lines, clock_pin, clk_edge, data_edge):
+    """Give each input pin a max_transition at the grid's edge; return the
+    lines and the number of data pins and clock pins limited."""
+    out = []
+    pin = None
+    data_pins = 0
+    clock_pins = 0
+    for n, line in enumerate(lines):
+        if 'max_transition' in line:
+            raise MergeError(f'line {n + 1}: the zero-slew model already has a max_transition')
+        out.append(line)
+        match = PIN_RE.match(line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = DIRECTION_RE.match(line)
+        if match and pin is not None:
+            if match.group(2) == 'inout':
+                raise MergeError(f'{pin}: inout pins are not known to the merge')
+            if match.group(2) == 'input':
+                edge = clk_edge if pin == clock_pin else data_edge
+                out.append(f'{match.group(1)}max_transition : {edge:.5f};')
+                if pin == clock_pin:
+                    clock_pins += 1
+                else:
+                    data_pins += 1
+            pin = None
+    if clock_pins != 1:
+        raise MergeError(f'the model has {clock_pins} input pins named {clock_pin}, not one')
+    if data_pins == 0:
+        raise MergeError('the model has no data input pins')
+    return out, data_pins, clock_pins
+
+
+def merge(corner, clk_slews, data_slews, grid, out, clock_pin='clk'):
     if len(clk_slews) < 2 or len(data_slews) < 2:
         raise MergeError('a grid needs at least two clock and two data slews')
     if clk_slews != sorted(clk_slews) or data_slews != sorted(data_slews):
@@ -247,6 +287,9 @@ def merge(corner, clk_slews, data_slews, grid, out):
         out_lines.append(f'{indent}}}')
         counts[timing_type] = counts.get(timing_type, 0) + 1
         i = end + 1
+    out_lines, data_pins, clock_pins = limit_slews(out_lines, clock_pin, clk_slews[-1], data_slews[-1])
+    counts['max_transition on data inputs'] = data_pins
+    counts['max_transition on the clock input'] = clock_pins
     text = '\n'.join(out_lines)
     templates = (
         '  lu_table_template(tmr_constraint) {\n'
@@ -283,11 +326,12 @@ def main():
     parser.add_argument('--data-slews', required=True)
     parser.add_argument('--grid', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--clock-pin', default='clk')
     args = parser.parse_args()
     try:
         clk = [float(v) for v in args.clk_slews.split()]
         data = [float(v) for v in args.data_slews.split()]
-        counts = merge(args.corner, clk, data, args.grid, args.out)
+        counts = merge(args.corner, clk, data, args.grid, args.out, args.clock_pin)
     except (MergeError, ValueError) as error:
         print(f'merge_views: FAIL: {error}', file=sys.stderr)
         return 1

@@ -1,12 +1,15 @@
-# Slice views for the top
+# Slice views for the top: the parasitics, the abstract, the netlist and the
+# scalar timing model of one corner (flow/tmr_slice/views.sh runs it a corner
+# a session, then writes the views over input slew that the top reads)
 
 set corner $::env(VIEW_CORNER)
 set build_dir $::env(SLICE_BUILD)
 set view_dir $build_dir/views
+set scalar_dir $view_dir/scalar
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set_thread_count $::env(THREADS)
-file mkdir $view_dir
+file mkdir $view_dir $scalar_dir
 
 # Read the kit's cells and the SRAM at this corner alone. With several
 # corners loaded, every view gets the slow clock-to-output.
@@ -41,11 +44,13 @@ if {$corner eq "SS"} {
 }
 read_spef $spef
 
-# Write the timing model. The clock's source latency is the top's, so only
-# the slice's own insertion delay goes into the arcs.
+# Write the scalar timing model, at zero input slew and without derates,
+# which make model-error compares with the views over input slew. The
+# clock's source latency is the top's, so only the slice's own insertion
+# delay goes into the arcs.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tmr_slice_$corner -cell_name tmr_slice $view_dir/tmr_slice_$corner.lib
-puts "Wrote $view_dir/tmr_slice_$corner.lib"
+write_timing_model -library_name tmr_slice_$corner -cell_name tmr_slice $scalar_dir/tmr_slice_$corner.lib
+puts "Wrote $scalar_dir/tmr_slice_$corner.lib"
 
 # Write the abstract and the netlist once
 if {$corner eq "SS"} {

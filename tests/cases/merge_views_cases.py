@@ -7,7 +7,8 @@ FAULT, if given, spoils one point of the grid, at clock slew 20 and data
 slew 40: 'missing' leaves its model out, 'frame' changes a pin's capacitance
 in it, 'values' drops a values line from it, 'edge' makes its clock-to-output
 arc move with the data slew, and 'checks' leaves rst_n out of its measured
-constraints. The good grid's models give a setup constraint of
+constraints; 'limit' gives rst_n a max_transition in every model, which
+the merge sets itself. The good grid's models give a setup constraint of
 -40 + d/2 - c/4 and its measured constraints -20 + d/2 - c/4 (the merge must
 take the measured one); its clock-tree path is 300 + c and its
 clock-to-output arc 500 + c and 510 + c.
@@ -80,6 +81,8 @@ def main():
                     .replace('D0', f'{edge:.5f}').replace('D1', f'{edge + 10:.5f}'))
             if spoilt and fault == 'frame':
                 text = text.replace('capacitance : 2.2383;', 'capacitance : 2.3383;')
+            if fault == 'limit':
+                text = text.replace('capacitance : 2.2383;', 'capacitance : 2.2383;\n      max_transition : 100.00000;')
             if spoilt and fault == 'values':
                 text = text.replace('          values("-25.00000");\n', '')
             with open(f'{out}/tmr_slice_SS_c{c}_d{d}.lib', 'w') as handle:
