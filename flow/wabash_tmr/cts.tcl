@@ -423,15 +423,21 @@ foreach inst [$block getInsts] {
 balance_registers clock_balance latest
 
 # Read the slice's own insertion delay at SS from its view, the mean of its
-# earliest and latest clock tree path
+# earliest and latest clock tree path at zero clock slew. The view's table
+# over the clock's slew starts at zero, so the target is the one that the
+# scalar views gave; the slews of 15 to 23 ps that the tree gives at the
+# slices' clk pins add about 6 ps, which timing through the view sees.
 set handle [open $view_dir/tmr_slice_SS.lib]
 set text [read $handle]
 close $handle
 set insertion {}
 foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-  if {![regexp $pattern $text -> value]} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((scalar|tmr_clock_tree)\)\s*\{\s*(index_1\("([0-9.]+)[^"]*"\);\s*)?values\("([0-9.]+)} $kind]
+  if {![regexp $pattern $text -> template index first value]} {
     error "top-cts: no ${kind}_clock_tree_path in $view_dir/tmr_slice_SS.lib"
+  }
+  if {$template ne "scalar" && $first != 0} {
+    error "top-cts: the ${kind}_clock_tree_path table in $view_dir/tmr_slice_SS.lib does not start at zero slew"
   }
   lappend insertion $value
 }
