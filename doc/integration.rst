@@ -228,7 +228,47 @@ its registers as the pin's ``min_clock_tree_path`` and
 
 These figures are of the clock-gated slice signed off in slice run 14,
 read from its views (``make slice-final-views``), which pass the clock
-through the gate at the slice's root.
+through the gate at the slice's root. They are the views' values at zero
+clock slew. The views give each as a table over the ``clk`` pin's slew,
+and at 80 ps the SS rise figures become 303.6 ps and 407.5 ps.
+
+Slice timing views
+------------------
+
+The slice's timing views, ``tmr_slice_SS.lib``, ``tmr_slice_TT.lib`` and
+``tmr_slice_FF.lib``, are written from the routed slice and its extracted
+parasitics, one corner to a session. OpenSTA's ``write_timing_model`` gives
+setup and hold only as scalars at the input slews set when it runs, and
+it ignores derates. The views stage (``flow/tmr_slice/views.sh``) therefore
+writes a model for each pair of a clock slew and a data slew and measures
+each input's setup and hold again under the block's derates (cells and
+nets 0.95 early and 1.05 late, the SRAM 0.90 and 1.10). The views hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Arc
+     - Table
+   * - Setup and hold of every input
+     - Over the input's slew (0, 40, 80, 160 and 320 ps) and the ``clk``
+       pin's slew (0, 20, 40 and 80 ps), derated
+   * - Clock to output
+     - Over the ``clk`` pin's slew and the output load, not derated
+   * - Clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - Over the ``clk`` pin's slew, not derated
+
+Time the block with a 5% derate on cell delays, as its constraints set,
+so that the clock-to-output and insertion arcs get it as the slice's own
+cells do. Do not derate timing checks, because the setup and hold tables
+already hold the slice's derates.
+
+Every input pin has a ``max_transition`` at the edge of its tables: 320 ps
+on data and scan inputs, 80 ps on ``clk``. Your repair then keeps each
+slice pin inside the tables, and a slew check reports a pin that is
+driven beyond them.
+
+SLICE_VIEWS_ACCURACY
 
 Reset
 -----
@@ -357,9 +397,13 @@ Each level's files are in a folder of its own, ``frozen/tmr_slice`` and
      - ``write_abstract_lef`` on ``11_final.odb`` in the flow's views
        stage (``make slice-final-views``), copied
    * - ``tmr_slice_SS.lib``, ``tmr_slice_TT.lib``, ``tmr_slice_FF.lib``
-     - Slice timing models, with the clock insertion of Clocking
-     - ``write_timing_model`` on ``11_final.odb`` at each corner, with the
-       flow's extraction, in the same stage, copied
+     - Slice timing views over input slew, with the clock insertion of
+       Clocking and a max_transition on every input pin (Slice timing
+       views)
+     - ``write_timing_model`` on ``11_final.odb`` at each corner and each
+       pair of input slews, with the flow's extraction, and setup and hold
+       measured under the derates, merged by ``flow/tmr_slice/merge_views.py``
+       in the same stage, copied
    * - ``tmr_slice.v``, ``wabash_tmr.v``
      - Netlist of each level. The block's instantiates ``tmr_slice``,
        and the slice's the kit's SRAM macro

@@ -45,7 +45,7 @@ slice_openroad = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/im
 	openroad -exit -no_init -no_splash -threads $(THREADS) \
 	-log $(SLICE_DIR)/logs/$(1).log $(SLICE_STAGES)/$(1).tcl
 
-.PHONY: slice-grid-views merge-views-selftest model-error
+.PHONY: slice-grid-views merge-views-selftest model-error model-error-selftest
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch \
 	slice-repair slice-gpl slice-early slice-check-bad slice-buckets slice-picture \
 	slice-cts slice-route slice-final slice-final-views slice-routed-picture
@@ -149,6 +149,10 @@ merge-views-selftest:
 # levels, and the largest slew at the slices' pins at each corner
 model-error: $(SLICE_VIEWS)/tmr_slice.lef
 	THREADS=$(THREADS) scripts/model_error.sh
+
+# The summary takes a good case and refuses a spoilt one
+model-error-selftest:
+	scripts/model_error_selftest.sh
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 slice-gpl: $(SLICE_DIR)/5_place.odb

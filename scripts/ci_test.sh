@@ -49,6 +49,9 @@ step "top gated-against-free miter" make check-idle-miter-top THREADS="$threads"
 # the slice view merge takes a good grid and refuses spoilt ones
 step "slice view merge and its bad inputs" make merge-views-selftest
 
+# the model-error summary takes a good case and refuses spoilt ones
+step "model-error summary and its bad inputs" make model-error-selftest
+
 # slice flow through global placement, with its own checks
 step "slice flow through global placement and its checks" make slice-gpl THREADS="$threads"
 step "slice checks refuse a bad layout" make slice-check-bad THREADS="$threads"
