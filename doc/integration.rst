@@ -268,7 +268,34 @@ on data and scan inputs, 80 ps on ``clk``. Your repair then keeps each
 slice pin inside the tables, and a slew check reports a pin that is
 driven beyond them.
 
-SLICE_VIEWS_ACCURACY
+``make model-error`` measures how far the views are from timing both
+levels flat. It times the block through the views and through the scalar
+models that ``write_timing_model`` gives alone, takes the 200 slice input
+pins with the least slack through either, and times them again flat. An
+error above zero means that the view reads more slack than flat timing.
+On the layout of top run 19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check, 200 pins
+     - Views (shipped)
+     - Scalar models
+     - Least flat slack
+   * - Setup at SS
+     - +0.7 to +1.5 ps
+     - +27.4 to +77.7 ps
+     - 230.0 ps
+   * - Hold at FF
+     - -0.5 to +0.9 ps
+     - +5.6 to +14.5 ps
+     - 63.2 ps
+
+In that layout the block drives the slices' data pins with at most
+261.8 ps at SS, 166.7 ps at TT and 117.4 ps at FF, the scan pins with at
+most 152.0 ps, and the ``clk`` pins with at most 23.2 ps, all inside the
+tables.
 
 Reset
 -----

@@ -66,3 +66,7 @@ release-09,93f5d6c,wabash_tmr_eco,eco-signoff,2.5,0,1.17,0,0,,"same run: E1 top 
 release-09,93f5d6c,tmr_slice_eco2,eco-signoff,47.5,0,1.04,0,0,,"same run: E2 slice in metal alone 25 min (16.9 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 17 min, 15.02 mW"
 release-09,93f5d6c,wabash_tmr_eco2,eco-signoff,2.5,0,1.17,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 38 min, 129.69 mW; flat timing PASS; hand-off built"
 views-01,1338596,tmr_slice,views,,,,,,,"slice views over clock slews 0-80 ps and data slews 0-320 ps with setup and hold measured under the derates (make slice-grid-views) against flat timing on release run 9's databases (make model-error), 200 pins each: setup at SS scalar views +29.1 to +79.0 ps optimistic, grid views +0.9 to +1.5; hold at FF scalar +3.5 to +15.0, grid -0.5 to +0.9; not read by the top or sign-off yet"
+top-19,0456cd0,wabash_tmr,groute,4.3,0,19.8,0,,,"the top on the slice's views over input slew with pin limits at the grid's edge (max_transition 320 ps data, 80 ps clk), root copies off, on release run 9's slice: tree -9.4 ps, global route before repair -21.0 / -49.4 ps, after repair setup +4.3 ps, hold SS +25.2 / FF +19.8 ps"
+top-19,0456cd0,wabash_tmr,signoff,10.5,0,1.37,0,0,,"same build to GDS (make top-final THREADS=6 ROUTE_THREADS=7, 53 min): routed func setup SS -3.8 ps before the ECO, 11 hold swaps, 3 clock cells swapped; signoff --release SIGNOFF PASS (30 passed) in 46 min: hold FF +1.37 / TT +3.25 ps, port skew 36.7 ps, IR 1.16%, 129.75 mW, 36,145 cells; flat timing PASS (func SS top +10.5, slices +47.4; hold FF +1.4 / +9.6); model-error: views +0.7..+1.5 ps setup SS, -0.5..+0.9 ps hold FF at 200 pins each; largest slice pin slews 261.8 ps data, 152.0 scan, 23.2 clk (SS)"
+top-20,0456cd0,wabash_tmr,groute,5.6,0,19.9,0,,,"top run 19 with TOP_ROOT_COPIES=1 (top run 17's ten shared-gate copies at the root): tree +4.5 ps, global route before repair -15.0 / -25.5 ps, after repair +5.6 ps, slice 0's rst_n +29.5 ps through the views over input slew"
+top-20,0456cd0,wabash_tmr,signoff,5.9,0,-0.20,0,0,,"same build to GDS (53 min beside top run 19): 15 hold swaps, 4 clock cells swapped, flow hold FF -1.6 ps after the ECO; signoff --release SIGNOFF FAIL (29 passed; slack: hold FF -0.2 ps, out_exp_word[175] to slice_rst_n SI), port skew 52.2 ps; flat timing FAIL (hold FF -0.2 ps), but slice_rst_n into slice 0 +26.1 ps (release run 8: -1.6); copies stay off"
