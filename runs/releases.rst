@@ -82,9 +82,17 @@ Release 1.2
 Release 1.2 makes the views over input slew the slice's views: the top's
 flow, the three top sign-off configurations and the hand-off read them,
 and every slice input pin carries a max_transition at the tables' edge.
-``make model-error`` runs in the chain for each pair of levels. Its run
-records are listed in ``runs/table.csv`` under the ``views-`` and ``top-``
-rows that follow views run 1.
+``make model-error`` runs in the chain for each pair of levels. Top run
+19 (runs/top-19-slew-views.rst) built the top on these views and signed
+it off with ``--release`` at +10.5 ps of setup and +1.37 ps of hold, with
+3 clock cells swapped by the threshold-voltage ECO instead of 23, and flat
+timing passed. Top run 20 (runs/top-20-root-copies-slew-views.rst) built
+top run 17's shared-gate copies again on the same views: the reset's path
+into slice 0 held (+26.1 ps in flat timing), but sign-off lost 4.6 ps of
+setup and missed hold by 0.2 ps, so the copies stay off. The E1 and E2
+tops built on top run 19 swapped no cell and are again byte for byte the
+frozen top, so their frozen tool rows stay. The release run itself has not
+been made yet.
 
 How the chain is scheduled
 --------------------------

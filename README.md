@@ -35,7 +35,7 @@ stated 1.8 mW and its typical-only timing view, so it is an estimate.
 | Channels between slices | at most 10 um | | 5.13 um (top run 1, 09ecb09) |
 | E1 and E2 slices, sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS (30 passed each) | |
 | E2 in metal alone | no cell added, removed or moved | 9 spare gates rewired, 26 nets (slice run 16, a246f50) | |
-| Slice timing views against flat timing, 200 pins | | | scalar +29 to +79 ps setup, grid +0.9 to +1.5 ps (views run 1, 1338596) |
+| Slice timing views against flat timing, 200 pins, setup SS | | | scalar models +29 to +79 ps (views run 1, 1338596); views over input slew +0.7 to +1.5 ps (top run 19, 0456cd0) |
 
 ## Releases
 
@@ -57,8 +57,19 @@ except for the E1 and E2 tops. runs/releases.rst tells what led to each.
   stops with "frozen.start is the final layout itself" (signoff 1.6d).
   `make check-eco-top-frozen` and `make check-eco2-top-frozen` stand in,
   and the ECO tops cannot pass `--release` while these rows stand.
-- **Top margins.** Setup at SS is +2.5 ps and hold +1.17 ps in release 1.1.
-  The threshold-voltage ECO swaps 23 clock cells to reach them.
+- **Release 1.2 is not made yet.** The slice's views over input slew are
+  now the slice's views in the top's flow, its sign-off and the hand-off.
+  Built on them, the top signs off with `--release` at +10.5 ps of setup
+  and +1.37 ps of hold, with 3 clock cells swapped instead of 23, and flat
+  timing passes (top run 19, 0456cd0). The views read within +1.5 ps of
+  flat timing at the 200 slice pins with the least slack. The release run
+  that builds every level on them has not been made, so the table above
+  still gives release 1.1's figures, whose top was built on the scalar
+  views (29 to 79 ps optimistic at those pins, views run 1).
+- **Top margins.** Setup at SS is +2.5 ps and hold +1.17 ps in release 1.1
+  (+10.5 and +1.37 ps in top run 19). The shared-gate copies beside the
+  clock root stay off, since they lose 4.6 ps of setup and miss hold by
+  0.2 ps on the new views (top run 20).
 - **The E1 round and the router's tapered pieces.** The E1 round
   (`flow/tmr_slice/eco_round.tcl`) still stops after two router passes on
   the pieces of non-default-rule nets that the router tapered. The
