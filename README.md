@@ -13,8 +13,8 @@ a top level, `wabash_tmr`, around eight copies of a hardened slice,
 ## Targets and results
 
 The figures are from release run 9, which built release 1.1 (commit
-93f5d6c, record runs/release-09-one-go.rst), unless the last column names
-another run. `runs/table.csv` lists every run. Power rests on the SRAM's
+93f5d6c, record runs/release-09-one-go.rst), unless a cell names another
+run and its commit. `runs/table.csv` lists every run. Power rests on the SRAM's
 stated 1.8 mW and its typical-only timing view, so it is an estimate.
 
 | Target | Required | Slice | Top |
