@@ -57,5 +57,12 @@ handoff-selftest:
 	fi
 	@grep -qF "port 'lane2_valid' not found" $(HANDOFF_SELFTEST_DIR)/misnamed.log || { \
 		echo "FAIL: handoff failed, but not on the missing port (see $(HANDOFF_SELFTEST_DIR)/misnamed.log)"; exit 1; }
-	@grep -h '^FAIL\|^handoff: missing\|^\[WARNING STA' $(HANDOFF_SELFTEST_DIR)/*.log
-	@echo "PASS: handoff fails on a missing input and on constraints that name a missing port"
+	@echo "handoff-selftest: running handoff on the slice's scalar models"
+	@if $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_SELFTEST_DIR)/scalar \
+		HANDOFF_VIEWS=$(HANDOFF_VIEWS)/scalar > $(HANDOFF_SELFTEST_DIR)/scalar.log 2>&1; then \
+		cat $(HANDOFF_SELFTEST_DIR)/scalar.log; echo "FAIL: handoff passed the scalar models"; exit 1; \
+	fi
+	@grep -qF "is not a view over input slew" $(HANDOFF_SELFTEST_DIR)/scalar.log || { \
+		echo "FAIL: handoff failed, but not on the scalar models (see $(HANDOFF_SELFTEST_DIR)/scalar.log)"; exit 1; }
+	@grep -h '^FAIL\|^handoff: missing\|^handoff: .* is not a view\|^\[WARNING STA' $(HANDOFF_SELFTEST_DIR)/*.log
+	@echo "PASS: handoff fails on a missing input, on constraints that name a missing port and on scalar slice models"
