@@ -70,3 +70,5 @@ top-19,0456cd0,wabash_tmr,groute,4.3,0,19.8,0,,,"the top on the slice's views ov
 top-19,0456cd0,wabash_tmr,signoff,10.5,0,1.37,0,0,,"same build to GDS (make top-final THREADS=6 ROUTE_THREADS=7, 53 min): routed func setup SS -3.8 ps before the ECO, 11 hold swaps, 3 clock cells swapped; signoff --release SIGNOFF PASS (30 passed) in 46 min: hold FF +1.37 / TT +3.25 ps, port skew 36.7 ps, IR 1.16%, 129.75 mW, 36,145 cells; flat timing PASS (func SS top +10.5, slices +47.4; hold FF +1.4 / +9.6); model-error: views +0.7..+1.5 ps setup SS, -0.5..+0.9 ps hold FF at 200 pins each; largest slice pin slews 261.8 ps data, 152.0 scan, 23.2 clk (SS)"
 top-20,0456cd0,wabash_tmr,groute,5.6,0,19.9,0,,,"top run 19 with TOP_ROOT_COPIES=1 (top run 17's ten shared-gate copies at the root): tree +4.5 ps, global route before repair -15.0 / -25.5 ps, after repair +5.6 ps, slice 0's rst_n +29.5 ps through the views over input slew"
 top-20,0456cd0,wabash_tmr,signoff,5.9,0,-0.20,0,0,,"same build to GDS (53 min beside top run 19): 15 hold swaps, 4 clock cells swapped, flow hold FF -1.6 ps after the ECO; signoff --release SIGNOFF FAIL (29 passed; slack: hold FF -0.2 ps, out_exp_word[175] to slice_rst_n SI), port skew 52.2 ps; flat timing FAIL (hold FF -0.2 ps), but slice_rst_n into slice 0 +26.1 ps (release run 8: -1.6); copies stay off"
+top-19-eco,0c55996,wabash_tmr_eco,eco-signoff,10.5,0,1.37,0,0,,"E1 and E2 tops on top run 19 with release run 9's E1 and E2 slices and their views written again over input slew: no cell swapped, both byte for byte their start (frozen check stops again, tool rows stay); E1 top signoff SIGNOFF OPEN (29 passed; frozen and goals) in 48 min, flat timing PASS (+10.5 / +47.5 ps, hold +1.4 / +9.6), model-error as the frozen pair's"
+top-19-eco2,750e682,wabash_tmr_eco2,eco-signoff,10.5,0,1.37,0,0,,"same: E2 top signoff SIGNOFF OPEN (29 passed; frozen and goals) in 47 min, flat timing PASS with the same figures, model-error as the E1 pair's; hand-off of all three designs with the views over input slew, 55 files in 148 s"

@@ -113,11 +113,35 @@ pin. The failure did not come back, and its cause is not known: the script
 that those first sessions ran was not kept. ``make model-error`` fails on
 any session that exits non-zero or whose result lacks its end line.
 
+The ECO tops on this top
+------------------------
+
+With release run 9's E1 and E2 slices and their views written again by
+the new views stage (3 min 20 s each at ``THREADS=2``), ``make
+top-eco-layout`` and ``make top-eco2-layout`` ran on this run's top. Each
+timing ECO swapped no cell, so the E1 top is byte for byte this run's top
+and the E2 top the E1 top (``cmp``), and the E1 and E2 slices' views
+differ from the frozen slice's only in their timing values. Sign-off's
+frozen check stopped as before (``--only frozen``, 15 s, signoff 1.6d), so
+the ECO tops' tool rows stay.
+
+``signoff run signoff/wabash_tmr_eco.toml -j 6`` (48 min) ended with
+``SIGNOFF OPEN wabash_tmr_eco (not signed off): 29 passed; open: frozen,
+goals``, on the tool rows alone. Flat timing of the E1 pair passed with
+the frozen pair's figures (func SS top +10.5 ps, slices +47.5 ps; hold FF
++1.4 and +9.6 ps), and ``make model-error`` on it gave the frozen pair's
+summary within 0.1 ps.
+
+``signoff run signoff/wabash_tmr_eco2.toml -j 6`` (47 min) ended with
+``SIGNOFF OPEN wabash_tmr_eco2 (not signed off): 29 passed; open: frozen,
+goals``, again on the tool rows alone. Flat timing of the E2 pair passed
+with the same figures, and ``make model-error`` on it gave the E1 pair's
+summary. The hand-off (``make handoff``, 148 s, 55 files) packed the views
+over input slew of all three slices and names them in its README, and
+``make handoff-selftest`` showed it refusing the scalar models.
+
 Open
 ----
 
-The E1 top built on this run's top and the E1 slice's new views swapped no
-cell, so it is again byte for byte the frozen top, and sign-off's frozen
-check stopped as before (``--only frozen``, 15 s, signoff 1.6d). Its tool
-rows stay. This run is not a release: the release run builds the same top
-from a clean checkout.
+This run is not a release: the release run builds the same top from a
+clean checkout.
