@@ -73,8 +73,8 @@ except for the E1 and E2 tops. runs/releases.rst tells what led to each.
 - **The E1 round and the router's tapered pieces.** The E1 round
   (`flow/tmr_slice/eco_round.tcl`) still stops after two router passes on
   the pieces of non-default-rule nets that the router tapered. The
-  metal-only round takes the rules off for the router. The E1 slice is not
-  rebuilt while the RTL stays frozen.
+  metal-only round takes the rules off for the router. The E1 slice's
+  layout does not change in this work, so the round was left as it is.
 - **Mutant survivors.** The design's bench catches 29 of 30 mutants and
   17 of 20 control mutants at both levels. Of the four survivors, `make
   survivor-proofs` proves three equivalent from reset; the fourth
