@@ -12,11 +12,14 @@ set period [dict get {func 1176 shift 10000} $mode]
 set outside_max [expr {0.60 * $period}]
 set outside_min 0
 
-# The implementation flow sets SCAN_EN_FREE to leave the enable free, so that
-# shift paths get hold repair as well as functional ones.
-if {![info exists ::SCAN_EN_FREE] && ![info exists ::env(SCAN_EN_FREE)]} {
-  # Scan enable is held at 1 throughout shift and at 0 in functional operation
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable is held at 0 in functional operation. In shift mode it stays
+# free, so that sign-off times its paths to the SE pin of every scan flop
+# and the test enable of every clock gate at the shift period, setup at SS
+# and hold at FF: the turns from shift to capture and back of every pattern.
+# The implementation flow sets SCAN_EN_FREE to leave it free in func mode
+# too, so that shift paths get hold repair as well as functional ones.
+if {$mode eq "func" && ![info exists ::SCAN_EN_FREE] && ![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl

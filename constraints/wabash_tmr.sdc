@@ -29,14 +29,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold scan_en by mode at sign-off. The flow leaves it free, so that the
-# shift paths get hold repair at the functional period as well.
-if {$signoff} {
-  if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    set_case_analysis 0 [get_ports scan_en]
-  }
+# Hold scan_en at 0 in func mode at sign-off. In shift mode it stays free,
+# so that sign-off times its paths to the SE pin of every scan flop, the
+# test enable of every clock gate and the slices' scan_en pins at the shift
+# period, setup at SS and hold at FF. The flow leaves it free in both modes,
+# so that the shift paths get hold repair at the functional period as well.
+if {$signoff && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drive and load every port

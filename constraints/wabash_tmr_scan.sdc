@@ -23,7 +23,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Skip setup from scan_en in the flow, which times shift paths at the
 # functional period for their hold repair. scan_en is static in functional
-# operation, and sign-off times its setup in shift mode at 10 ns.
+# operation, and sign-off times its setup and hold in shift mode at 10 ns.
 if {!$signoff} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -74,7 +74,7 @@ minimum delay of every port is 0. Every input is driven by
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - 294 ps each side, ``scan_en`` held at 0
-     - 2.5 ns each side, ``scan_en`` held at 1
+     - 2.5 ns each side, ``scan_en`` timed
      - 847 ps
      - assumed, a quarter of the period
 
@@ -142,7 +142,7 @@ and the slice keeps the other 40% less the 35 ps setup uncertainty
    * - ``scan_en``, ``scan_in``
      - input
      - 705.6 ps, ``scan_en`` held at 0
-     - 6,000 ps, ``scan_en`` held at 1
+     - 6,000 ps, ``scan_en`` timed
    * - ``scan_out``
      - output
      - 705.6 ps
@@ -190,8 +190,11 @@ the period) of their mean arrival; in the current layout they lie within
        and also at FF for hold
    * - ``shift``
      - 10 ns (100 MHz)
-     - 1
-     - Scan shift, every clock gate open
+     - 1, timed
+     - Scan shift, every clock gate open. ``scan_en`` is timed as a
+       signal at 10 ns, setup at SS and hold at FF, to every scan flop's
+       SE pin and every clock gate's test enable: the turns from shift
+       to capture and back
 
 The block gates its own clocks, so you need not stop ``clk`` while it is
 idle. The specification holds standard-cell power with no events to at
@@ -384,7 +387,10 @@ shifts out its pattern inverted.
      - The top's own seven chains
 
 ``scan_en`` is common to every chain and both levels. Hold it at 1 to
-shift, at 100 MHz, and at 0 for capture and normal operation. The
+shift, at 100 MHz, and at 0 for capture and normal operation. In
+``shift`` it is timed against ``clk`` like ``scan_in``: a change of
+``scan_en`` must reach the pin within 2.5 ns of the clock edge that
+launches it. The
 chains are stitched by location after placement, so the order of the
 flops in a chain is that of the layout. The layout's netlist in the
 hand-off package gives it.

@@ -29,8 +29,9 @@ foreach vt {L R SL} {
   }
   # The sequential cells come from the driver's run-time copy, whose clock
   # gates have lost one arc condition. With the kit's file, a gate whose SE
-  # is held at 1 passes no rising edge, and shift mode leaves every register
-  # behind a gate untimed.
+  # is held at 1 passes no rising edge and leaves every register behind it
+  # untimed. No mode holds scan_en at 1 now (shift leaves it free), and with
+  # SE free or at 0 the copy times the gates as the kit's file does.
   read_liberty $::env(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x128.lib
