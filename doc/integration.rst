@@ -2,9 +2,8 @@ Wabash-TMR integration notes
 ============================
 
 Wabash-TMR is delivered as one hard block, ``wabash_tmr``, in ASAP7, built
-around eight copies of the hardened slice ``tmr_slice``. Its planned
-outline is 248 x 681 um, and the first synthesis fixes the final one
-(Wabash-TMR specification, Floorplan). It
+around eight copies of the hardened slice ``tmr_slice``. Its outline
+is 261.144 x 727.650 um (Wabash-TMR specification, Top-level outline). It
 takes segment events from the receive offload pipeline on its south edge
 and sends timer expiries to the transmit scheduler from its north edge. The
 port list, the word layouts and the ordering rules are in the Wabash-TMR
@@ -67,7 +66,7 @@ minimum delay of every port is 0. Every input is driven by
      - assumed, as the expiry outputs
    * - ``rst_n``
      - south
-     - 250 ps input delay, 400 ps at most
+     - 250 ps input delay
      - 250 ps input delay
      - 891 ps
      - derived in the Wabash-TMR specification, Clocks and port budgets
@@ -309,8 +308,9 @@ transfer is made on any stream, and words in flight are dropped, responses
 and expiries included. The configuration registers return to their reset
 values.
 
-After ``rst_n`` rises the slices clear their rows, and ``evtN_ready`` stays
-low for about 280 cycles. The first event accepted after that is handled
+After ``rst_n`` rises the slices clear their rows, and both ``evtN_ready``
+are first high together 281 cycles after the first cycle with ``rst_n``
+high. The first event accepted after that is handled
 like any other. See the Wabash-TMR interface, Reset, and the Wabash-TMR
 specification, Reset.
 

@@ -55,8 +55,8 @@ accepted in a cycle in which ``rst_n`` is low. ``expN_valid`` comes straight
 from a register that clears at the first edge at which ``rst_n`` is low. In
 that first cycle it can still be high, but no transfer happens because
 ``rst_n`` is low, and the design keeps no copy of the word. A receiver that
-ignores ``rst_n`` and takes the word gets a correct expiry once, never
-twice. ``ts_value`` is captured in a register before any
+ignores ``rst_n`` and takes the word gets a correct expiry or response
+once, never twice. ``ts_value`` is captured in a register before any
 logic uses it. ``expN_ready`` drives only the enables of the egress
 registers, so it has no combinational path to any output.
 
@@ -194,6 +194,11 @@ timestamp is at most 2^20 ticks, so an armed deadline is never taken for
 one in the past. A timer must be checked at least once every 2^20 ticks to
 keep this true, which the sweep does many times over at any practical tick.
 At the nominal tick of 1 ms the longest interval is about 17 minutes.
+``ts_value`` may step at most once a cycle, and the design keeps up with a
+step every cycle. A due timer is rearmed only as its expiry word leaves,
+so at a fast tick an expiry port may stall for at most 2^20 ticks less the
+expiry delay of the words behind it: at a step every cycle, under 2^20
+cycles (1.23 ms at 850 MHz) in all.
 
 After reset and after ``CLOSE`` every bit of the row is zero. The value of a
 disarmed deadline is not specified.
@@ -301,25 +306,42 @@ nothing. Otherwise it applies these steps and sends one expiry word:
 5. An expired keepalive timer is armed again at ``now_s + KEEPALIVE``, so
    that the host can count idle periods longer than the largest interval.
 
-A timer is reported once for each time it becomes due. Its expiry is sent
-within a bounded time while the slice is not saturated, and is delayed but
-not lost while it is. An unarmed timer is never reported.
+A timer is reported once for each time it becomes due. Its expiry word
+is taken within the bound of the Wabash-TMR specification, Expiry delay,
+counting only cycles in which ``expN_ready`` is high: the table's 106
+cycles at ``BUCKETS`` = 16 (pair k: 106 - k) when its bucket is the only
+due bucket of its slice, one scan (71 cycles) more for each other due
+bucket of the slice that is scanned first, and the bank-flood term of that
+section while events flood one bank. A bucket is due from the earliest
+deadline that its summary holds, which stays at a disarmed or later-moved
+deadline until the bucket's next scan. Other words on its stream and a
+busier slice delay it further, but it is never lost. An unarmed timer is
+never reported.
 
 Expiry and response words
 -------------------------
 
-=========  ======================================  ==========================
-Bits       Timer expiry (kind 0)                   Response (kinds 1 to 3)
-=========  ======================================  ==========================
-[47:46]    kind                                    kind
-[45:42]    ``M``: bit 0 retransmission, bit 1      reserved
-           delayed ACK, bit 2 persist, bit 3
-           keepalive
-[41:29]    connection identifier                   [39:32] register address
-[28:25]    ``backoff`` after the expiry            reserved
-[24:22]    reserved                                reserved
-[21:0]     ``now_s[21:0]``                         [31:0] data
-=========  ======================================  ==========================
+=========  ===============================================================
+Bits       Timer expiry (kind 0)
+=========  ===============================================================
+[47:46]    kind
+[45:42]    ``M``: bit 0 retransmission, bit 1 delayed ACK, bit 2 persist,
+           bit 3 keepalive
+[41:29]    connection identifier
+[28:25]    ``backoff`` after the expiry
+[24:22]    reserved
+[21:0]     ``now_s[21:0]``
+=========  ===============================================================
+
+=========  ===============================================================
+Bits       Response (kinds 1 to 3)
+=========  ===============================================================
+[47:46]    kind
+[45:40]    reserved
+[39:32]    the packet's register address, for every kind, an unmapped
+           address included
+[31:0]     data
+=========  ===============================================================
 
 ====  ==============  =========================================================
 Kind  Name            Data
@@ -394,7 +416,9 @@ Responses on one stream                   In the order of their packets
 Expiries of different connections         Order free
 Expiries of one connection                In the order of its rearm operations
 A response and expiries on one stream     The response goes first where they
-                                          join
+                                          join. The two expiry words already
+                                          in the egress register leave
+                                          before it
 ========================================  ===================================
 
 A word never passes an older word of the other stream, the head or the word
@@ -413,7 +437,15 @@ connections, the top accepts at least 1.98 events a cycle. One slice accepts
 one event a cycle spread over its banks, and one every two cycles for
 distinct rows of one bank. Events for one connection are spaced six cycles
 apart in the slice. An accepted event has its row written within 16 cycles
-when nothing contends with it.
+when nothing contends with it. Otherwise it waits in turn for the older
+words that block it (section Order), for an entry in its slice's FIFO, and
+there until it is one of the four oldest entries, its row is free and its
+bank can take a read (Wabash-TMR specification, Issue rules). While it can
+issue, rearm operations take at most one issue slot in four, and a scan
+read that has waited 64 cycles takes its bank's read first. A register
+write ahead of it waits for a response credit, so a stalled expiry port
+can hold it without bound. A rearm operation on its connection that issues
+at any time before it acts on the row without it.
 
 Reset
 -----
@@ -423,7 +455,9 @@ register takes its reset value, ``evtN_ready`` is low, ``expN_valid`` is
 low from the second cycle, and words in flight are dropped, responses and
 expiries included. After
 ``rst_n`` rises each slice clears its 1,024 rows and its summaries in 256
-cycles, and the event ports stay not ready until every slice has finished.
+cycles, and the event ports stay not ready until every slice has finished:
+both ``evtN_ready`` are first high together, 281 cycles after the first
+cycle with ``rst_n`` high.
 The configuration registers return to their reset values. An event accepted
 in the first ready cycle is handled as any other.
 

@@ -398,10 +398,14 @@ Expiry delay
 
 The table gives the longest time from the first cycle in which the top's
 ``ts_value`` holds a due tick to the cycle in which the expiry word is
-taken at the port. It holds for a timer alone in an idle design and a
-scheduler that holds ``expN_ready`` high. Each step starts in the cycle in
-which the one before it ends. Steps 2 and 4 are the only waits, and each
-can be zero.
+taken at the port. It holds for a timer alone in an idle design, whose
+bucket is the only due bucket of its slice, and a scheduler that holds
+``expN_ready`` high. For a timer that an event arms less than 16 cycles
+before its due tick, or after it (a delayed ACK with ``DACK`` = 0 is due
+as it is armed), the time counts from 16 cycles after the event's
+acceptance, the event latency of the Wabash-TMR interface, Rate. Each step
+starts in the cycle in which the one before it ends. Steps 2 and 4 are the
+only waits, and each can be zero.
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +450,10 @@ That is 106 cycles (125 ns) at ``BUCKETS`` = 16, and 90 and 106 cycles at
 restarts in the cycle in which ``ts_pin`` differs from ``now_s``, so the
 first compare with the new ``now_s`` falls in the cycle in which ``now_s``
 takes it, and the pass visits every summary within the next
-``BUCKETS`` - 1 cycles. A slice of pair k passes 4 - k stations, so pair 3 is three
-cycles faster. When the bucket is compared as soon as ``now_s`` reaches the
-tick and the timer is in the first row read, the delay is 28 cycles for
-pair 0.
+``BUCKETS`` - 1 cycles. A slice of pair k (slices 2k and 2k + 1) passes
+4 - k stations, so pair 3 is three cycles faster. When the bucket is
+compared as soon as ``now_s`` reaches the tick and the timer is in the
+first row read, the delay is 28 cycles for pair 0.
 
 The ``idle`` bench run (``+test=idle``) times 32 lone timers at random
 phases of the sweep and 32 more beside freshly written rows, and prints the
@@ -468,8 +472,14 @@ Under a flood of events to one bank, each scan read of that bank can wait
 for room in the write buffer. That adds a little over 64 x 256/``BUCKETS``
 cycles (1,024 at 16). The bank-flood case of the ``cases`` bench run
 measured 1,053 cycles from the deadline to the word
-(``FIGURE bank_flood_expiry_delay_cycles``). When many buckets fall due at
-once, their scans run one after another. When the expiry path backs up,
+(``FIGURE bank_flood_expiry_delay_cycles``). When several buckets of a
+slice are due, their scans run one after another, in the order of section
+Sweep and summaries. Each scan that comes before the timer's adds
+1024/``BUCKETS`` + 7 cycles (71 at 16) while nothing holds its reads
+back: its reads, the five stages of the scan pipeline and the start of the
+next scan. A bucket whose summary stayed early, because a deadline in it
+was disarmed or moved later, falls due at that old deadline and costs such
+a scan, although it finds nothing due. When the expiry path backs up,
 rearm operations wait for room in the expiry queue, and scans pause while
 the rearm queue is full. In each case the expiry is late but not lost.
 
@@ -546,10 +556,10 @@ After its reset ends, each slice writes zero to its 1,024 rows, one row in
 every bank a cycle for 256 cycles, and clears its summaries in the same
 window. It then returns its 16 lane credits, one a cycle. The clear starts
 two cycles after ``rst_n`` rises at the top, one for the south-edge copy
-and one for ``rst_pin_n``. The steering raises ``evtN_ready`` only once
-every slice has returned all 16, about 280 cycles after ``rst_n`` rises
-(256 + 16 cycles, the two reset registers and the credit path of the far
-pair). A slice starts with four expiry credits, and
+and one for ``rst_pin_n``. The steering raises both ``evtN_ready`` in
+the same cycle, once every slice has returned all 16: 281 cycles after the
+first cycle with ``rst_n`` high (256 + 16 cycles, the two reset registers
+and the credit path of the far pair). A slice starts with four expiry credits, and
 ``tmr_config`` with two response credits a stream. The configuration
 registers return to their reset values in the top and in every slice.
 
