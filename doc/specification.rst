@@ -958,6 +958,13 @@ T follows the same rule from the top's flop count. The first synthesis
 fixed K = 10 (6,966 slice flops at ``BUCKETS`` = 64) and T = 7 (4,676 top
 flops), giving 87-bit scan ports. The RTL ties ``scan_out`` low and leaves
 ``scan_in`` unused, and the flow stitches the chains after placement.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate at both levels. Sign-off holds it at 0 in ``func`` mode
+and times it as a signal in ``shift`` mode, at the 10 ns period with the
+scan ports' budgets, setup at SS and hold at FF: these paths carry the
+turns from shift to capture and back of every pattern. The flow leaves it
+free in both modes, so that hold repair sees these paths too.
 Shifting runs at 100 MHz, so an 800-flop chain loads in 8 us.
 
 Floorplan
