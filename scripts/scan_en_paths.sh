@@ -28,12 +28,16 @@ need() {
 }
 command -v sta > /dev/null || { echo "FAIL: sta is not on PATH"; exit 1; }
 need "$slice_dir/layout/final.v"
-need "$top_dir/layout/final.v"
 for corner in SS FF; do
     need "$slice_dir/parasitics/$corner.spef"
-    need "$top_dir/parasitics/$corner.spef"
-    need "$views/tmr_slice_$corner.lib"
 done
+if [[ " $levels " == *" top "* || " $levels " == *" flat "* ]]; then
+    need "$top_dir/layout/final.v"
+    for corner in SS FF; do
+        need "$top_dir/parasitics/$corner.spef"
+        need "$views/tmr_slice_$corner.lib"
+    done
+fi
 (( problems )) && { echo "FAIL: scan-en-paths: inputs missing"; exit 1; }
 
 rm -rf "$out"
