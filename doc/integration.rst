@@ -171,8 +171,8 @@ Each slice pair gets its own branch, delayed so that the slices' own
 insertion (about 335 ps at SS) lines up with the top's registers. The mean
 insertion delay to the top's registers is 849 ps at SS, 651 ps at TT and
 537 ps at FF (top run 15). The port registers must lie within 59 ps (5% of
-the period) of their mean arrival; in the current layout they lie within
-48.7 ps at FF, 42.0 ps at TT and 28.9 ps at SS.
+the period) of their mean arrival; in release 1.2 they lie within 36.7 ps
+of it at the worst corner (release run 10).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,8 @@ levels flat. It times the block through the views and through the scalar
 models that ``write_timing_model`` gives alone, takes the 200 slice input
 pins with the least slack through either, and times them again flat. An
 error above zero means that the view reads more slack than flat timing.
-On the layout of top run 19:
+On the layouts of release 1.2 (release run 10; the E1 and E2 pairs read
+the same ranges):
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,7 @@ On the layout of top run 19:
      - +5.6 to +14.5 ps
      - 63.2 ps
 
-In that layout the block drives the slices' data pins with at most
+In those layouts the block drives the slices' data pins with at most
 261.8 ps at SS, 166.7 ps at TT and 117.4 ps at FF, the scan pins with at
 most 152.0 ps, and the ``clk`` pins with at most 23.2 ps, all inside the
 tables.

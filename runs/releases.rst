@@ -91,8 +91,22 @@ top run 17's shared-gate copies again on the same views: the reset's path
 into slice 0 held (+26.1 ps in flat timing), but sign-off lost 4.6 ps of
 setup and missed hold by 0.2 ps, so the copies stay off. The E1 and E2
 tops built on top run 19 swapped no cell and are again byte for byte the
-frozen top, so their frozen tool rows stay. The release run itself has not
-been made yet.
+frozen top, so their frozen tool rows stay.
+
+Release 1.2 also times ``scan_en``. Until then the sign-off constraints of
+both levels held it at 1 in shift mode, so no sign-off run timed its paths
+to the SE pins and clock gates, which carry every pattern's turn from
+shift to capture and back. Now shift mode leaves it free, and func mode
+keeps it at 0. Release run 10 (runs/release-10-scan-en-timed.rst) built
+commit 2204be7 in one go, 46 of 46 steps passing in 5 h 2 min: the frozen
+slice and top and the E1 and E2 slices SIGNOFF PASS with ``--release``,
+the ECO tops OPEN on their frozen tool rows alone, flat timing and the
+views' comparison PASS at all three pairs. The paths from ``scan_en``
+needed no repair: setup +3,281.4 ps and hold +9.0 ps at the slice, +2,632.0
+and +30.2 ps at the top. Their endpoints moved the record check's timed
+endpoints by 24%, so ``signoff run --only timing --record`` renewed each
+level's timing figures beside the chain, before its sign-off reached the
+record check.
 
 How the chain is scheduled
 --------------------------

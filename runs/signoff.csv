@@ -25,7 +25,7 @@ tmr_slice,period_ns,1.176
 tmr_slice,power_mw,15.0319
 tmr_slice,setup_slack_ns,0.047404
 tmr_slice,synth_cells,34620
-tmr_slice,timed_endpoints,24628
+tmr_slice,timed_endpoints,30496
 tmr_slice,wire_length_um,320182
 tmr_slice_eco,bench_bank_flood_expiry_delay_cycles,1088
 tmr_slice_eco,bench_cycles,8279
@@ -53,7 +53,7 @@ tmr_slice_eco,period_ns,1.176
 tmr_slice_eco,power_mw,15.0232
 tmr_slice_eco,setup_slack_ns,0.047529
 tmr_slice_eco,synth_cells,34619
-tmr_slice_eco,timed_endpoints,24628
+tmr_slice_eco,timed_endpoints,30496
 tmr_slice_eco,wire_length_um,320231
 tmr_slice_eco2,bench_bank_flood_expiry_delay_cycles,1088
 tmr_slice_eco2,bench_cycles,8279
@@ -83,7 +83,7 @@ tmr_slice_eco2,period_ns,1.176
 tmr_slice_eco2,power_mw,15.0245
 tmr_slice_eco2,setup_slack_ns,0.047526
 tmr_slice_eco2,synth_cells,34614
-tmr_slice_eco2,timed_endpoints,24628
+tmr_slice_eco2,timed_endpoints,30496
 tmr_slice_eco2,wire_length_um,320814
 wabash_tmr,bench_bank_flood_expiry_delay_cycles,1088
 wabash_tmr,bench_cycles,8279
@@ -105,13 +105,13 @@ wabash_tmr,cell_area_um2,4650.63
 wabash_tmr,core_area_um2,182285
 wabash_tmr,die_area_um2,190021
 wabash_tmr,excepted_endpoints,87
-wabash_tmr,exceptions,3
-wabash_tmr,hold_slack_ns,0.001172
+wabash_tmr,exceptions,2
+wabash_tmr,hold_slack_ns,0.001372
 wabash_tmr,period_ns,1.176
 wabash_tmr,power_mw,129.747
-wabash_tmr,setup_slack_ns,0.002548
+wabash_tmr,setup_slack_ns,0.010506
 wabash_tmr,synth_cells,24157
-wabash_tmr,timed_endpoints,21699
+wabash_tmr,timed_endpoints,26412
 wabash_tmr,wire_length_um,502385
 wabash_tmr_eco,bench_bank_flood_expiry_delay_cycles,1088
 wabash_tmr_eco,bench_cycles,8279
@@ -133,13 +133,13 @@ wabash_tmr_eco,cell_area_um2,4650.63
 wabash_tmr_eco,core_area_um2,182285
 wabash_tmr_eco,die_area_um2,190021
 wabash_tmr_eco,excepted_endpoints,87
-wabash_tmr_eco,exceptions,3
-wabash_tmr_eco,hold_slack_ns,0.001172
+wabash_tmr_eco,exceptions,2
+wabash_tmr_eco,hold_slack_ns,0.001372
 wabash_tmr_eco,period_ns,1.176
 wabash_tmr_eco,power_mw,129.678
-wabash_tmr_eco,setup_slack_ns,0.002548
+wabash_tmr_eco,setup_slack_ns,0.010506
 wabash_tmr_eco,synth_cells,24157
-wabash_tmr_eco,timed_endpoints,21699
+wabash_tmr_eco,timed_endpoints,26412
 wabash_tmr_eco,wire_length_um,502385
 wabash_tmr_eco2,bench_bank_flood_expiry_delay_cycles,1088
 wabash_tmr_eco2,bench_cycles,8279
@@ -163,11 +163,11 @@ wabash_tmr_eco2,cell_area_um2,4667.04
 wabash_tmr_eco2,core_area_um2,182285
 wabash_tmr_eco2,die_area_um2,190021
 wabash_tmr_eco2,excepted_endpoints,87
-wabash_tmr_eco2,exceptions,3
-wabash_tmr_eco2,hold_slack_ns,0.004927
+wabash_tmr_eco2,exceptions,2
+wabash_tmr_eco2,hold_slack_ns,0.001372
 wabash_tmr_eco2,period_ns,1.176
 wabash_tmr_eco2,power_mw,129.674
-wabash_tmr_eco2,setup_slack_ns,0.009429
+wabash_tmr_eco2,setup_slack_ns,0.010506
 wabash_tmr_eco2,synth_cells,24157
-wabash_tmr_eco2,timed_endpoints,21699
+wabash_tmr_eco2,timed_endpoints,26412
 wabash_tmr_eco2,wire_length_um,502667

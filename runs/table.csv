@@ -72,3 +72,9 @@ top-20,0456cd0,wabash_tmr,groute,5.6,0,19.9,0,,,"top run 19 with TOP_ROOT_COPIES
 top-20,0456cd0,wabash_tmr,signoff,5.9,0,-0.20,0,0,,"same build to GDS (53 min beside top run 19): 15 hold swaps, 4 clock cells swapped, flow hold FF -1.6 ps after the ECO; signoff --release SIGNOFF FAIL (29 passed; slack: hold FF -0.2 ps, out_exp_word[175] to slice_rst_n SI), port skew 52.2 ps; flat timing FAIL (hold FF -0.2 ps), but slice_rst_n into slice 0 +26.1 ps (release run 8: -1.6); copies stay off"
 top-19-eco,0c55996,wabash_tmr_eco,eco-signoff,10.5,0,1.37,0,0,,"E1 and E2 tops on top run 19 with release run 9's E1 and E2 slices and their views written again over input slew: no cell swapped, both byte for byte their start (frozen check stops again, tool rows stay); E1 top signoff SIGNOFF OPEN (29 passed; frozen and goals) in 48 min, flat timing PASS (+10.5 / +47.5 ps, hold +1.4 / +9.6), model-error as the frozen pair's"
 top-19-eco2,750e682,wabash_tmr_eco2,eco-signoff,10.5,0,1.37,0,0,,"same: E2 top signoff SIGNOFF OPEN (29 passed; frozen and goals) in 47 min, flat timing PASS with the same figures, model-error as the E1 pair's; hand-off of all three designs with the views over input slew, 55 files in 148 s"
+release-10,2204be7,tmr_slice,signoff,47.4,0,0.86,0,0,,"release 1.2: make signoff in one go from a clean checkout, scan_en timed in shift mode at both levels (16:05 to 21:07, THREADS=8, ROUTE_THREADS=14), 46 of 46 steps passed: slice build 101 min (18.6 GiB), signoff --release SIGNOFF PASS (29 passed) in 19 min; scan_en in shift: 5,868 endpoints, setup SS +3,281.4 ps, hold FF +9.0 ps; timed endpoints 24,628 to 30,496 (runs/signoff.csv renewed by --only timing --record)"
+release-10,2204be7,wabash_tmr,signoff,10.5,0,1.37,0,0,,"same run: top build 55 min (22.1 GiB), 3 clock cells swapped; signoff --release SIGNOFF PASS (30 passed) in 43 min: hold FF +1.37 / TT +3.25 ps, port skew 36.7 ps, IR 1.16%, 129.75 mW; scan_en in shift: 4,713 endpoints, setup SS +2,632.0 / hold FF +30.2 ps, flat +2,630.2 / +30.7 ps; flat timing PASS; model-error views +0.7..+1.5 setup SS, -0.5..+0.9 hold FF; machine peak 42.0 GB used"
+release-10,2204be7,tmr_slice_eco,eco-signoff,47.5,0,0.85,0,0,,"same run: E1 slice 44 min (17.9 GiB), signoff --release SIGNOFF PASS (30 passed) in 18 min; scan_en setup SS +3,281.8 / hold FF +8.8 ps"
+release-10,2204be7,wabash_tmr_eco,eco-signoff,10.5,0,1.37,0,0,,"same run: E1 top byte for byte the frozen top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows, same stop with signoff 1.6d) in 40 min; flat timing and model-error PASS; scan_en as the frozen top's"
+release-10,2204be7,tmr_slice_eco2,eco-signoff,47.5,0,1.04,0,0,,"same run: E2 slice in metal alone 26 min (16.8 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 19 min, 15.02 mW; scan_en setup SS +3,281.7 / hold FF +9.0 ps"
+release-10,2204be7,wabash_tmr_eco2,eco-signoff,10.5,0,1.37,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 35 min, 129.69 mW; flat timing and model-error PASS; hand-off built"
