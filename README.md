@@ -12,9 +12,9 @@ a top level, `wabash_tmr`, around eight copies of a hardened slice,
 
 ## Targets and results
 
-The figures are from release run 9, which built release 1.1 (commit
-93f5d6c, record runs/release-09-one-go.rst), unless a cell names another
-run and its commit. `runs/table.csv` lists every run. Power rests on the SRAM's
+The figures are from release run 10, which built release 1.2 (commit
+2204be7, record runs/release-10-scan-en-timed.rst), unless a cell names
+another run and its commit. `runs/table.csv` lists every run. Power rests on the SRAM's
 stated 1.8 mW and its typical-only timing view, so it is an estimate.
 
 | Target | Required | Slice | Top |
@@ -22,10 +22,11 @@ stated 1.8 mW and its typical-only timing view, so it is an estimate.
 | Events per cycle, uniform random connections | at least 1.98 | | 2.00 |
 | Slice rate, random banks / one bank / one connection | 1 / 0.5 / 1/6 | 1.00 / 0.50 / 0.167 | |
 | Expiry delay of a lone timer | specification, "Expiry delay" | | 93 cycles |
-| Setup slack at SS, func, extracted | met | +47.4 ps | +2.5 ps |
-| Hold slack, worst of every mode and corner | met | +0.86 ps (FF) | +1.17 ps (TT), +1.19 ps (FF) |
-| Flat timing of both levels, func and shift, SS and FF | met | | setup +2.5 ps (slices +47.4), hold +1.2 ps (slices +9.6) |
-| Port-register skew from the mean | at most 58.8 ps | 21.3 ps | 48.7 ps |
+| Setup slack at SS, func, extracted | met | +47.4 ps | +10.5 ps |
+| Hold slack, worst of every mode and corner | met | +0.86 ps (FF) | +1.37 ps (FF), +3.25 ps (TT) |
+| Paths from `scan_en` in shift mode, setup at SS / hold at FF | met | +3,281.4 / +9.0 ps, 5,868 endpoints | +2,632.0 / +30.2 ps, 4,713 endpoints; flat +2,630.2 / +30.7 ps |
+| Flat timing of both levels, func and shift, SS and FF | met | | setup +10.5 ps (slices +47.4), hold +1.4 ps (slices +9.6) |
+| Port-register skew from the mean | at most 58.8 ps | 27.8 ps | 36.7 ps |
 | Static IR drop | 1.0% / 1.5% | 0.65% | 1.16% |
 | Power with the workload | estimate | 15.03 mW | 129.75 mW |
 | Idle standard-cell power | at most 15% of full load | | 11.4% |
@@ -35,7 +36,7 @@ stated 1.8 mW and its typical-only timing view, so it is an estimate.
 | Channels between slices | at most 10 um | | 5.13 um (top run 1, 09ecb09) |
 | E1 and E2 slices, sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS (30 passed each) | |
 | E2 in metal alone | no cell added, removed or moved | 9 spare gates rewired, 26 nets (slice run 16, a246f50) | |
-| Slice timing views against flat timing, 200 pins, setup SS | | | scalar models +29 to +79 ps (views run 1, 1338596); views over input slew +0.7 to +1.5 ps (top run 19, 0456cd0) |
+| Slice timing views against flat timing, 200 pins, setup SS / hold FF | | | views over input slew +0.7 to +1.5 / -0.5 to +0.9 ps; scalar models +27.4 to +77.7 / +5.6 to +14.5 ps |
 
 ## Releases
 
@@ -47,6 +48,7 @@ except for the E1 and E2 tops. runs/releases.rst tells what led to each.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | ad307c8 | 19fc0ee, runs/release-07-one-go.rst | release run 7 | PASS / PASS | PASS / OPEN (tool row) | not made |
 | 1.1 | 93f5d6c | d9a9f40, runs/release-09-one-go.rst | release run 9 | PASS / PASS, flat timing PASS | PASS / OPEN (tool rows), flat timing PASS | PASS / OPEN (tool rows), flat timing PASS |
+| 1.2 | 2204be7 | a9754e8, runs/release-10-scan-en-timed.rst | release run 10 | PASS / PASS, flat timing PASS | PASS / OPEN (tool rows), flat timing PASS | PASS / OPEN (tool rows), flat timing PASS |
 
 ## Open items
 
@@ -54,22 +56,14 @@ except for the E1 and E2 tops. runs/releases.rst tells what led to each.
 
 - **The ECO tops' frozen checks** (tool rows). The E1 top is byte for byte
   the frozen top, and the E2 top the E1 top, so sign-off's frozen check
-  stops with "frozen.start is the final layout itself" (signoff 1.6d).
+  stops with "frozen.start is the final layout itself" (signoff 1.6d,
+  again in release run 10).
   `make check-eco-top-frozen` and `make check-eco2-top-frozen` stand in,
   and the ECO tops cannot pass `--release` while these rows stand.
-- **Release 1.2 is not made yet.** The slice's views over input slew are
-  now the slice's views in the top's flow, its sign-off and the hand-off.
-  Built on them, the top signs off with `--release` at +10.5 ps of setup
-  and +1.37 ps of hold, with 3 clock cells swapped instead of 23, and flat
-  timing passes (top run 19, 0456cd0). The views read within +1.5 ps of
-  flat timing at the 200 slice pins with the least slack. The release run
-  that builds every level on them has not been made, so the table above
-  still gives release 1.1's figures, whose top was built on the scalar
-  views (29 to 79 ps optimistic at those pins, views run 1).
-- **Top margins.** Setup at SS is +2.5 ps and hold +1.17 ps in release 1.1
-  (+10.5 and +1.37 ps in top run 19). The shared-gate copies beside the
-  clock root stay off, since they lose 4.6 ps of setup and miss hold by
-  0.2 ps on the new views (top run 20).
+- **Top margins.** Setup at SS is +10.5 ps and hold +1.37 ps at FF. The
+  shared-gate copies beside the clock root stay off, since they lose 4.6 ps
+  of setup and miss hold by 0.2 ps on the views over input slew (top run
+  20).
 - **The E1 round and the router's tapered pieces.** The E1 round
   (`flow/tmr_slice/eco_round.tcl`) still stops after two router passes on
   the pieces of non-default-rule nets that the router tapered. The
@@ -104,6 +98,7 @@ needs Debian's `rumur`, and `make test` needs `python3-docutils`.
 | `make slice-final slice-final-views` | The slice to its routed database, GDS and timing views over input slew |
 | `make top-final` | The top to its routed database and GDS, on the routed slice's views |
 | `make flat-timing`, `make model-error` | Flat timing of both levels, and the slice views' error against it with the largest slew into each kind of slice pin |
+| `make scan-en-paths` | Figures of the paths from `scan_en` in shift mode (setup SS, hold FF) for the slice, the top and both levels flat, on the sign-off folders |
 | `make own-checks` | The project's own checks |
 | `make eco-layout`, `make eco2-layout` | The E1 and E2 layouts at both levels |
 | `make handoff` | The hand-off package under `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF and SDC by mode, with a manifest) |
