@@ -1374,6 +1374,11 @@ compares the RTL with it. Each run is chosen with ``+test=NAME``.
    * - ``random``
      - A random mix of every event type and the timestamp.
 
+In every run and after every reset, the bench checks that neither
+``evtN_ready`` is high while ``rst_n`` is low, and that both rise in the
+same cycle, 281 cycles after the first cycle with ``rst_n`` high (section
+Reset).
+
 A miter in ``tests/cases/idle_miter`` checks the slice's root gate and its
 lane gates. It runs two slices on the same random stimulus, one with
 ``slice_enable`` and both lane gates forced open, through long idle spells,

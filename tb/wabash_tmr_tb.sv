@@ -106,7 +106,11 @@ module wabash_tmr_tb;
   bit quiet_random;
   bit noise;
 
-  // reset and handshake state
+  // reset and handshake state. The event ports rise 281 cycles after the
+  // first cycle with rst_n high: the 256-cycle clear, the 16 credits, the
+  // two reset registers and the credit path of the far pair (specification,
+  // Reset).
+  localparam int unsigned READY_CYCLES = 281;
   bit seen_reset;
   bit checking;
   bit in_clear;
@@ -393,6 +397,12 @@ module wabash_tmr_tb;
         if (evt0_ready || evt1_ready) begin
           if (clear_count < 256)
             fail($sformatf("event port ready %0d cycles after reset, before the 256-cycle clear", clear_count));
+          // Both ports rise in the same cycle, READY_CYCLES after the first
+          // cycle with rst_n high (specification, Reset)
+          if (clear_count != READY_CYCLES)
+            fail($sformatf("event ports ready %0d cycles after reset, not %0d", clear_count, READY_CYCLES));
+          if (!(evt0_ready && evt1_ready))
+            fail($sformatf("evt0_ready %0b and evt1_ready %0b in the first ready cycle after reset", evt0_ready, evt1_ready));
           in_clear = 0;
           ready_up = 1;
           clear_cycles = clear_count;
