@@ -78,3 +78,4 @@ release-10,2204be7,tmr_slice_eco,eco-signoff,47.5,0,0.85,0,0,,"same run: E1 slic
 release-10,2204be7,wabash_tmr_eco,eco-signoff,10.5,0,1.37,0,0,,"same run: E1 top byte for byte the frozen top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows, same stop with signoff 1.6d) in 40 min; flat timing and model-error PASS; scan_en as the frozen top's"
 release-10,2204be7,tmr_slice_eco2,eco-signoff,47.5,0,1.04,0,0,,"same run: E2 slice in metal alone 26 min (16.8 GiB), signoff --release SIGNOFF PASS (30 passed: 0 cells added, removed, resized or moved) in 19 min, 15.02 mW; scan_en setup SS +3,281.7 / hold FF +9.0 ps"
 release-10,2204be7,wabash_tmr_eco2,eco-signoff,10.5,0,1.37,0,0,,"same run: E2 top byte for byte the E1 top; signoff SIGNOFF OPEN (29 passed; frozen and goals, tool rows) in 35 min, 129.69 mW; flat timing and model-error PASS; hand-off built"
+mutants-04,261bde2,wabash_tmr,mutants,,,,,,,"bench requires both evtN_ready up 281 cycles after reset: clear_finish inverted in every slice fails 12 of 12 runs (ready at 264), in slice 0 or 7 alone passes 12 of 12 (no port shows it); CI function checks at both levels PASS, mutants 29/30 and 17/20 at both"

@@ -74,6 +74,11 @@ except for the E1 and E2 tops. runs/releases.rst tells what led to each.
   survivor-proofs` proves three equivalent from reset; the fourth
   (the urgent-scan rule stuck open for rearm operations) delays but loses
   no expiry, which the specification allows (runs/mutants-03-survivor-proofs.rst).
+  The clear-finish condition inverted in the arbiter is caught when it is in
+  every slice (ports ready after 264 cycles, not 281), but in one slice
+  alone, where the top's mutant check would put it, it changes no port of
+  the top: its extra credits all come while the ports are closed and add up
+  to the right count (runs/mutants-04-reset-ready.rst).
 - **Model counterexample replay.** The scan-forwarding replay never reaches
   its condition in this RTL; the directed case `scan_meets_write` does
   (runs/models.rst).
